@@ -150,12 +150,20 @@ check-floorplan-bad: build/tlc_port/2_place.odb
 	grep -q '^FAIL  sram .*pins facing' $(TURNED)/check.log || { tail $(TURNED)/check.log; exit 1; }
 	grep '^FAIL  sram' $(TURNED)/check.log
 
+# four-state simulation from reset, and its failure on an unknown request valid
+.PHONY: four-state four-state-bad
+four-state:
+	scripts/four_state_sim --out build/four_state
+four-state-bad:
+	scripts/four_state_sim --bad-input --out build/four_state_bad
+
 # Sign-off rebuilds both levels to GDS, the top on the routed partition's
 # views, then runs the command on each level and the floorplan check.
 .PHONY: signoff
 signoff:
 	$(MAKE) final check-floorplan BLOCK=tlc_port ABSTRACT_FROM=6_final
 	$(MAKE) final check-floorplan BLOCK=privet_tlc ABSTRACT_FROM=6_final
+	scripts/four_state_sim --out build/four_state
 	signoff run signoff/tlc_port.toml
 	signoff run signoff/privet_tlc.toml
 

@@ -457,7 +457,7 @@ A delivered posted request or read completion X is an ordering violation when a 
 
 A descriptor with ``dlv_discard`` set reports a TLP that the reorder queue discarded, and is never checked. A discarded posted request releases the entry with its sequence number, or, when there is none, decrements the dropped-posted count while above zero. A discard of any other kind changes nothing but the delivery count.
 
-A posted request that finds the window full is not entered. The dropped-posted count is incremented and a tracking overflow is reported. Ordering results are marked incomplete (``evt_incomplete``, and bit 7 of a record's word 0) while the count is above zero. At two posted starts a beat, the window of ``PW_WINDOW`` entries covers ``PW_WINDOW``/2 cycles from arrival to delivery.
+A posted request that finds the window full is not entered. The dropped-posted count is incremented and a tracking overflow is reported. Ordering results are marked incomplete (``evt_incomplete``, and bit 7 of a record's word 0) while the count is above zero. The window holds ``PW_WINDOW`` entries, 16 in this design. At two posted starts a beat it covers ``PW_WINDOW``/2 cycles from arrival to delivery.
 
 Reset, flush and recovery
 -------------------------

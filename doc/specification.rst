@@ -94,7 +94,7 @@ Ordering checker
 
 Every received posted request is entered into the window at its arrival with its sequence number, requester ID and TC. Each delivered posted request or read completion is compared with every valid entry. The comparison is pipelined over three cycles. This is safe because a TLP is delivered at least 8 cycles after its beat, so an entry inserted while a check is in flight is never older than the delivered TLP. Releases made by deliveries still in the pipeline are applied to the valid bits that a later check sees, and slot 0's release is applied before slot 1's check.
 
-At two posted starts a beat, a window of ``PW_WINDOW`` entries covers ``PW_WINDOW``/2 cycles from arrival to delivery. With ``PW_WINDOW`` = 32 that is 16 cycles, against the minimum of 8 cycles from a beat to its delivery. Posted requests beyond the window are counted in the dropped-posted count, which keeps the ordering results honest: they are marked incomplete until every dropped request has been delivered. A posted request that is never delivered would otherwise hold an entry for good and make every later delivery of its TC fail. The reorder queue therefore reports discarded TLPs with ``dlv_discard``, and software can flush a port after a link-down.
+At two posted starts a beat, a window of ``PW_WINDOW`` entries covers ``PW_WINDOW``/2 cycles from arrival to delivery. ``PW_WINDOW`` is 16, the setting within 16 to 48 that brings the partition nearest its planned size. That is 8 cycles at two posted starts a beat, exactly the minimum from a beat to its delivery, and 16 cycles at one a beat. A reorder queue that holds posted requests longer than that under a steady posted stream makes the checker count them as dropped. Posted requests beyond the window are counted in the dropped-posted count, which keeps the ordering results honest: they are marked incomplete until every dropped request has been delivered. A posted request that is never delivered would otherwise hold an entry for good and make every later delivery of its TC fail. The reorder queue therefore reports discarded TLPs with ``dlv_discard``, and software can flush a port after a link-down.
 
 Timeout scan and recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,9 +166,46 @@ Timing
    * - Vt
      - LVT, with SLVT at most 32% of cells
 
-The ``rx`` and ``req`` inputs are registered only at the partition's edge. Of the 620 ps left after the 350 ps input delay and the 30 ps uncertainty, 120 ps go to the top's port buffer and strip wire and 500 ps to the partition, so the partition's own input delay on these ports is 470 ps. Registering all 3,100 of these inputs at the top would take most of the 6 um south strip. The ``dlv`` inputs and every north-edge port of the partition are registered on both sides of the boundary.
+The ``rx`` and ``req`` inputs are registered only at the partition's edge. Of the 620 ps left after the 350 ps input delay and the 30 ps uncertainty, 120 ps go to the top's port buffer and strip wire and 500 ps to the partition, so the partition's own input delay on these ports is 470 ps. Registering all 3,252 of these inputs at the top would take most of the 6 um south strip. The ``dlv`` inputs and every north-edge port of the partition are registered on both sides of the boundary.
 
 The SRAM views are typical only. Their clock-to-output of 218 ps is derated by 10%, to 240 ps, at every corner, and timing figures that rest on them are estimates.
+
+Floorplan
+---------
+
+The sizes come from the synthesized netlist with ``PW_WINDOW`` = 16. The partition has 57,818 cells, of which 50,514 are logic and 13,812 are flops, and 9,435 um2 of cell area. After the scan flops are swapped in and the tap and end cells are placed, its instances take 10,544 um2, of which 1,124 um2 are the four ``fakeregfile_128x64`` macros. At 54% that is a core of 19,526 um2. The partition is 88.992 um wide, a whole number of sites and of M3 and M5 track pairs, which keeps its 813 south-edge pins at about 9 a micron on the two layers. Its height is then 221.4 um, and its core is 88.884 x 220.32 um at 53.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - contents
+   * - partitions
+     - 4 of 88.992 x 221.4, channels of 4.32
+     - on the south edge, port 0 to 3 west to east, from x = 10.368
+   * - south strip
+     - 6.0 high
+     - ``rx`` and ``req`` port buffers, each pin under the partition pin that it feeds
+   * - north channel
+     - 27.6 high
+     - ``dlv`` port buffers, interface pipeline registers, clock entry, buses to the east column
+   * - west strip
+     - 10.368 wide
+     - register-port buffers and ``csr_clk`` registers, reset entry, scan pins
+   * - east column
+     - 52 wide
+     - log macros with the merge and read logic between them, registers and counters
+   * - keep-out
+     - 52.0 x 127.5 in the north-east corner
+     - no cells, no routing on M1 to M4
+   * - die
+     - 433.296 x 255.0
+     - 1.70:1, long side south
+
+The die height is the south strip, a partition and the north channel. The keep-out keeps the plan's share of the die, 6.0%, at the east column's width. Inside the partition, the four macros stand in two columns at the west and east edges of the middle band, the west column mirrored, with their pins facing the matcher between them. Each column holds the two banks of one read lane, so a bank select stays local. The macros' lower edges lie on a 2.16 um grid, which is a whole number of rows and of M4 tracks, so their pins land on M4 tracks. The partition's clock pin is in the middle of its north edge.
+
+The north-edge ports are registered on both sides of the boundary, so each carries one register, a wire across the north channel and one port buffer. An input has 200 ps outside the partition: the top register's clock-to-output of up to 100 ps at SS, a port buffer of 25 ps, about 60 um of M5 wire at 30 ps, and 45 ps for the clock skew between the channel registers and the partition's flops. An output has 150 ps outside: the same wire and buffer, a setup time of 30 ps and 65 ps of skew. The partition's side then has 770 ps for an input and 820 ps for an output, both a single register and a buffer.
 
 Power
 -----

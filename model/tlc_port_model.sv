@@ -6,6 +6,10 @@ package tlc_port_model;
   localparam int ENTRIES = 128;
   localparam int SEQUENCE_HALF = 32768;
 
+  // tlc_port's PW_WINDOW, set by hand because the testbench may not read
+  // inside the design; the overflow and flush runs fail when the two differ
+  localparam int PW_WINDOW = 16;
+
   // inputs of one cycle, as captured at the partition's edge
   typedef struct {
     bit         rx_valid;
@@ -173,7 +177,7 @@ package tlc_port_model;
   endclass
 
   class port_model;
-    int window_size = 32;
+    int window_size = PW_WINDOW;
     int queue_depth = 64;
     int tick_cycles = 16;
     int limit_ticks = 16;

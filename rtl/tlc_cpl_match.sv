@@ -14,6 +14,7 @@ module tlc_cpl_match (
   input  logic [1:0]             mark_valid,
   input  logic [1:0][6:0]        mark_tag,
   input  logic [6:0]             expire_next_tag,
+  input  logic                   expire_next_valid,
   input  logic                   expire_valid,
   input  logic [6:0]             expire_tag,
   output logic [1:0]             write_back,
@@ -205,7 +206,7 @@ module tlc_cpl_match (
     always_ff @(posedge clk) begin
       near_update_c4[lane][0] <= valid_c4[0] & (near_c3[lane] == tag_c4[0][6:0]);
       near_update_c4[lane][1] <= valid_c4[1] & (near_c3[lane] == tag_c4[1][6:0]);
-      near_expire_c4[lane] <= near_c3[lane] == expire_next_tag;
+      near_expire_c4[lane] <= expire_next_valid & (near_c3[lane] == expire_next_tag);
     end
   end
 
@@ -258,7 +259,7 @@ module tlc_cpl_match (
     logic [19:0] progress;
     logic [2:0]  reaches;
 
-    assign take_expire = near_expire_c4[lane] & expire_valid;
+    assign take_expire = near_expire_c4[lane];
     assign take_second = ~take_expire & near_update_c4[lane][1] & update_valid[1];
     assign take_first = ~take_expire & ~take_second & near_update_c4[lane][0] & update_valid[0];
 

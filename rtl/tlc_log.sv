@@ -173,7 +173,22 @@ module tlc_log
     end
   end
 
-  // register reads wait while the log writes
+  // register reads, registered here first because the registers are spread
+  // along the north channel, then held while the log writes
+  logic       request_valid;
+  logic [7:0] request_record;
+  logic [2:0] request_word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= read_request;
+    end
+    request_record <= read_record;
+    request_word <= read_word;
+  end
+
   logic       read_pending;
   logic [7:0] read_address;
   logic [2:0] read_select;
@@ -189,7 +204,7 @@ module tlc_log
       read_returned <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      if (read_request) begin
+      if (request_valid) begin
         read_pending <= 1'b1;
       end else if (read_issue) begin
         read_pending <= 1'b0;
@@ -200,9 +215,9 @@ module tlc_log
   end
 
   always_ff @(posedge clk) begin
-    if (read_request) begin
-      read_address <= read_record;
-      read_select <= read_word;
+    if (request_valid) begin
+      read_address <= request_record;
+      read_select <= request_word;
     end
     if (read_issue) begin
       returned_select <= read_select;

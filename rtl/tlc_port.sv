@@ -1,5 +1,5 @@
 module tlc_port #(
-  parameter int PW_WINDOW = 32
+  parameter int PW_WINDOW = 16
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -118,6 +118,7 @@ module tlc_port #(
   logic             expire_valid;
   logic [6:0]       expire_tag;
   logic [6:0]       expire_next_tag;
+  logic             expire_next_valid;
 
   // tag table
   logic [1:0][43:0] entry_word;
@@ -189,6 +190,7 @@ module tlc_port #(
     .mark_valid      (mark_valid),
     .mark_tag        (mark_tag),
     .expire_next_tag (expire_next_tag),
+    .expire_next_valid(expire_next_valid),
     .expire_valid    (expire_valid),
     .expire_tag      (expire_tag),
     .write_back      (write_back),
@@ -258,6 +260,7 @@ module tlc_port #(
     .mark_valid      (mark_valid),
     .mark_tag        (mark_tag),
     .expire_next_tag (expire_next_tag),
+    .expire_next_valid(expire_next_valid),
     .expire_valid    (expire_valid),
     .expire_tag      (expire_tag),
     .report          (timeout_report),

@@ -39,6 +39,26 @@ module tlc_regs
 
   localparam logic [31:0] BLOCK_ID = 32'h544C_0100;
 
+  // access stage beside the registers, since the bridge stands at the far
+  // side of the die
+  logic        request_valid;
+  logic        request_write;
+  logic [15:2] request_address;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] request_write_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= access_valid;
+    end
+    request_write <= access_write;
+    request_address <= access_address;
+    request_write_data <= access_write_data;
+  end
+
   // address decode
   logic [15:0] address;
   logic        decode_valid;
@@ -55,13 +75,13 @@ module tlc_regs
   logic        select_counter;
   logic        select_log;
 
-  assign address = {access_address, 2'b00};
+  assign address = {request_address, 2'b00};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       decode_valid <= 1'b0;
     end else begin
-      decode_valid <= access_valid;
+      decode_valid <= request_valid;
     end
   end
 
@@ -90,8 +110,8 @@ module tlc_regs
                || select_mask || select_flush || select_status || select_log_count
                || select_log_overflow || select_log_clear || select_counter || select_log;
   assign read_only = select_id || select_log_count || select_log_overflow || select_log;
-  assign error = !mapped || (access_write && read_only);
-  assign write_enable = decode_valid && access_write && !error;
+  assign error = !mapped || (request_write && read_only);
+  assign write_enable = decode_valid && request_write && !error;
 
   // configuration
   always_ff @(posedge clk) begin
@@ -102,16 +122,16 @@ module tlc_regs
       mask <= '0;
     end else if (write_enable) begin
       if (select_tick_div) begin
-        tick_div <= access_write_data[15:0];
+        tick_div <= request_write_data[15:0];
       end
       if (select_timeout) begin
-        timeout <= access_write_data[7:0];
+        timeout <= request_write_data[7:0];
       end
       if (select_severity) begin
-        severity <= access_write_data[2*CLASSES-1:0];
+        severity <= request_write_data[2*CLASSES-1:0];
       end
       if (select_mask) begin
-        mask <= access_write_data[CLASSES-1:0];
+        mask <= request_write_data[CLASSES-1:0];
       end
     end
   end
@@ -122,8 +142,8 @@ module tlc_regs
       flush <= '0;
       log_clear <= 1'b0;
     end else begin
-      flush <= (write_enable && select_flush) ? access_write_data[3:0] : 4'b0000;
-      log_clear <= write_enable && select_log_clear && access_write_data[0];
+      flush <= (write_enable && select_flush) ? request_write_data[3:0] : 4'b0000;
+      log_clear <= write_enable && select_log_clear && request_write_data[0];
     end
   end
 
@@ -144,7 +164,7 @@ module tlc_regs
       for (int p = 0; p < 4; p++) begin
         for (int c = 0; c < COUNTERS; c++) begin
           counter_clear[COUNTERS*p+c] <= write_enable && select_counter
-                                      && access_address[7:6] == 2'(p) && access_address[5:2] == 4'(c);
+                                      && request_address[7:6] == 2'(p) && request_address[5:2] == 4'(c);
         end
       end
     end
@@ -196,8 +216,8 @@ module tlc_regs
       assign seen[c] = increment[p][4*c+:4] != 4'd0 && !mask[c];
     end
 
-    assign clear = (write_enable && select_status && access_address[3:2] == 2'(p))
-                 ? access_write_data[CLASSES-1:0] : '0;
+    assign clear = (write_enable && select_status && request_address[3:2] == 2'(p))
+                 ? request_write_data[CLASSES-1:0] : '0;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -213,8 +233,8 @@ module tlc_regs
   logic [31:0]      misc_word;
   logic [31:0]      status_word;
 
-  assign status_word = {14'd0, event_recovery[access_address[3:2]], event_incomplete[access_address[3:2]],
-                        6'd0, status[access_address[3:2]]};
+  assign status_word = {14'd0, event_recovery[request_address[3:2]], event_incomplete[request_address[3:2]],
+                        6'd0, status[request_address[3:2]]};
 
   logic read_clk;
 
@@ -225,9 +245,28 @@ module tlc_regs
     .gated_clk  (read_clk)
   );
 
+  // The counter index is decoded a cycle ahead, like the other selects, so
+  // the wide read multiplexers along the north channel take one register each.
+  logic [COUNTERS-1:0] counter_select;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      counter_select[c] <= request_address[5:2] == 4'(c);
+    end
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_read
+    logic [31:0] selected;
+
+    always_comb begin
+      selected = '0;
+      for (int c = 0; c < COUNTERS; c++) begin
+        selected = selected | ({32{counter_select[c]}} & counter_value[p][c]);
+      end
+    end
+
     always_ff @(posedge read_clk) begin
-      port_word[p] <= counter_value[p][access_address[5:2]];
+      port_word[p] <= selected;
     end
   end
 
@@ -243,9 +282,9 @@ module tlc_regs
   end
 
   // log reads wait in the log for a free macro cycle
-  assign log_read = decode_valid && select_log && !access_write;
-  assign log_read_record = access_address[12:5];
-  assign log_read_word = access_address[4:2];
+  assign log_read = decode_valid && select_log && !request_write;
+  assign log_read_record = request_address[12:5];
+  assign log_read_word = request_address[4:2];
 
   // read, second stage
   logic       reply_valid;
@@ -264,9 +303,9 @@ module tlc_regs
 
   always_ff @(posedge clk) begin
     reply_counter <= select_counter;
-    reply_zero <= access_write || error;
+    reply_zero <= request_write || error;
     reply_error <= error;
-    reply_port <= access_address[7:6];
+    reply_port <= request_address[7:6];
   end
 
   always_comb begin

@@ -329,14 +329,23 @@ module tlc_req_intake (
     assign pop_turn_option[busy] = pop_half ^ odd;
   end
 
-  assign half_pop = outcome[write_back][17:16];
-  assign half_push = outcome[write_back][15:14];
-  assign queued_next = outcome[write_back][13:7];
-  assign dropped = outcome[write_back][6:5];
-  assign lane_take = outcome[write_back][1:0];
+  logic [17:0] chosen;
+
+  assign chosen = outcome[write_back];
+  assign half_pop = chosen[17:16];
+  assign half_push = chosen[15:14];
+  assign queued_next = chosen[13:7];
+  assign dropped = chosen[6:5];
+  assign lane_take = chosen[1:0];
   assign second_to_lane_1 = lane_take[0];
 
   // allocation registers at the macro pins in cycle 5
+  // lane 1's word is chosen after its register, which keeps the late lane
+  // select off 44 data bits
+  logic        second_word;
+  logic [43:0] first_candidate_word;
+  logic [43:0] second_candidate_word;
+
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       allocate_valid <= '0;
@@ -344,15 +353,18 @@ module tlc_req_intake (
       allocate_valid <= lane_take;
     end
     allocate_tag[0] <= candidate_tag[0];
-    allocate_word[0] <= candidate_word[0];
+    first_candidate_word <= candidate_word[0];
     if (second_to_lane_1) begin
       allocate_tag[1] <= candidate_tag[1];
-      allocate_word[1] <= candidate_word[1];
     end else begin
       allocate_tag[1] <= candidate_tag[0];
-      allocate_word[1] <= candidate_word[0];
     end
+    second_word <= second_to_lane_1;
+    second_candidate_word <= candidate_word[1];
   end
+
+  assign allocate_word[0] = first_candidate_word;
+  assign allocate_word[1] = second_word ? second_candidate_word : first_candidate_word;
 
   // pushes reach the entries a cycle late, which keeps the write-back flags off
   // their data and enables, and wait here as the youngest entry of each half
@@ -374,8 +386,8 @@ module tlc_req_intake (
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      push_tag[half] = stage_tag[5][push_slot[half]][6:0];
-      push_word[half] = stage_word[5][push_slot[half]];
+      push_tag[half] = push_slot[half] ? stage_tag[5][1][6:0] : stage_tag[5][0][6:0];
+      push_word[half] = push_slot[half] ? stage_word[5][1] : stage_word[5][0];
     end
   end
 

@@ -20,6 +20,7 @@ module tlc_timeout_scan (
   input  logic [1:0]           mark_valid,
   input  logic [1:0][6:0]      mark_tag,
   output logic [6:0]           expire_next_tag,
+  output logic                 expire_next_valid,
   output logic                 expire_valid,
   output logic [6:0]           expire_tag,
   output tlc_pkg::report_t     report,
@@ -129,6 +130,7 @@ module tlc_timeout_scan (
   assign expire_entry = aged & read_valid & ~stale_now[0];
   assign expire_mark = aged & read_untracked & ~stale_now[1];
   assign expire_next_tag = read_tag;
+  assign expire_next_valid = (expire_entry | expire_mark) & ~(rst | flush);
 
   // clear in the write stage, and report a timed-out request
   logic       timed_out;
@@ -136,11 +138,10 @@ module tlc_timeout_scan (
   logic [31:0] scan_arrival;
 
   always_ff @(posedge clk) begin
+    expire_valid <= expire_next_valid;
     if (rst | flush) begin
-      expire_valid <= 1'b0;
       timed_out <= 1'b0;
     end else begin
-      expire_valid <= expire_entry | expire_mark;
       timed_out <= expire_entry;
     end
     expire_tag <= read_tag;

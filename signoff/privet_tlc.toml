@@ -42,3 +42,8 @@ to_ns = "workload_end_ns"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[coverage.exclude]]
+module = "tlc_report"
+text = ["sum > 6'd15 ? 4'd15"]
+reason = "at most 11 reports are offered in a cycle and at most 4 overflow events come with them, so no counter's sum exceeds 15"

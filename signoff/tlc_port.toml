@@ -41,3 +41,8 @@ input_ns = [0.0, 0.200]
 [[timing.port]]
 name = ["evt*", "rec*", "scan_out*"]
 output_ns = [0.0, 0.150]
+
+[[coverage.exclude]]
+module = "tlc_report"
+text = ["sum > 6'd15 ? 4'd15"]
+reason = "at most 11 reports are offered in a cycle and at most 4 overflow events come with them, so no counter's sum exceeds 15"

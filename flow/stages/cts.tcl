@@ -11,9 +11,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [dict get $setup_margin cts] {*}$setup_repair
-# Freed, the enable paths show the setup miss of a 1 GHz shift, which no mode
-# has, so hold repair is allowed to cost setup slack.
-with_scan_enables_free {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations}
+repair_hold
 detailed_placement
 check_placement
 

@@ -15,9 +15,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [dict get $setup_margin groute] {*}$setup_repair
-# Freed, the enable paths show the setup miss of a 1 GHz shift, which no mode
-# has, so hold repair is allowed to cost setup slack.
-with_scan_enables_free {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations}
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 4_congestion_repaired.rpt]
 

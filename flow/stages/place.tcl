@@ -21,6 +21,7 @@ stitch_scan_chains [file join $report_dir scan_chains.txt]
 
 estimate_parasitics -placement
 with_scan_enables_free {repair_design}
+repair_timing -setup -setup_margin [dict get $setup_margin place] {*}$setup_repair
 
 detailed_placement
 optimize_mirroring

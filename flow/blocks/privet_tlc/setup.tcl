@@ -5,13 +5,13 @@ set rc_file $rc_top
 # floorplan
 # Partitions stand on a 0.432 um grid in x, a whole number of sites and of
 # M3 and M5 track pairs, so their pins meet the top's tracks.
-set die_area {0 0 433.296 270.6}
-set core_area {0.54 0.54 432.756 270.06}
+set die_area {0 0 433.296 255.0}
+set core_area {0.54 0.54 432.756 254.46}
 set partition_origin {10.368 6.0}
 set partition_channel 4.32
 set sram_masters fakeram_256x128
 set macro_halo {1.08 0.54}
-set keepout_size {52.0 135.3}
+set keepout_size {52.0 127.5}
 set tap_distance 25
 set north_pin_layers {M5}
 set west_pin_layers {M4 M6}
@@ -39,8 +39,9 @@ set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # timing repair
 # Setup margin (ps) for each stage, to cover what the worst endpoints lose
 # between that stage's estimate and the extracted layout.
-set setup_margin {cts 40 groute 20 route 10}
-set hold_margin 15
-# Setup repair works on the worst path alone and stops after 20 passes, as
-# in the partition.
-set setup_repair {-repair_tns 0 -skip_last_gasp -max_passes 20}
+set setup_margin {place 20 cts 40 groute 20 route 10}
+set hold_margin 6
+# Setup repair covers every failing endpoint. On the first netlist, 800 ps
+# short, one pass over 3,600 failing endpoints took over an hour. Since the
+# late paths were mended in the RTL, a placement's repair takes under a minute.
+set setup_repair {-repair_tns 100 -max_passes 50}

@@ -7,8 +7,8 @@ set rc_file $rc_partition
 # pins stay on the top's tracks wherever the top places the partition on
 # that grid. The core stands one site in from the sides, because rails that
 # touch the die edge become supply pins on M1 and M2.
-set die_area {0 0 88.992 237.0}
-set core_area {0.054 0.54 88.938 236.46}
+set die_area {0 0 88.992 221.4}
+set core_area {0.054 0.54 88.938 220.86}
 set sram_masters fakeregfile_128x64
 set macro_halo {1.08 0.54}
 set tap_distance 25
@@ -34,9 +34,9 @@ set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
 # timing repair
 # Setup margin (ps) for each stage, to cover what the worst endpoints lose
 # between that stage's estimate and the extracted layout.
-set setup_margin {cts 40 groute 20 route 10}
-set hold_margin 15
-# Setup repair works on the worst path alone and stops after 20 passes. The
-# first netlist misses the period by 800 ps, far beyond what repair can
-# recover, and a pass over its 3,600 failing endpoints took over an hour.
-set setup_repair {-repair_tns 0 -skip_last_gasp -max_passes 20}
+set setup_margin {place 20 cts 40 groute 20 route 10}
+set hold_margin 6
+# Setup repair covers every failing endpoint. On the first netlist, 800 ps
+# short, one pass over 3,600 failing endpoints took over an hour. Since the
+# late paths were mended in the RTL, a placement's repair takes under a minute.
+set setup_repair {-repair_tns 100 -max_passes 50}
