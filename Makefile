@@ -20,7 +20,7 @@ SDC_privet_tlc ?= constraints/privet_tlc.func.sdc
 # top's tree then chained some 300 delay buffers to match it.
 ABSTRACT_FROM ?= 3_cts
 
-.PHONY: all tech floorplan pdn place cts groute route final abstract views model clean-block FORCE
+.PHONY: all tech floorplan pdn place cts groute route eco final abstract views model clean-block FORCE
 all: final
 
 include flow/synth/synth.mk
@@ -92,7 +92,13 @@ build/$(1)/5_route.hash: build/$(1)/4_groute.odb $$(COMMON_$(1)) flow/stages/rou
 build/$(1)/5_route.odb: build/$(1)/5_route.hash
 	$$(call openroad,$(1),5_route,route)
 
-build/$(1)/6_final.hash: build/$(1)/5_route.odb $$(COMMON_$(1)) flow/stages/final.tcl \
+build/$(1)/5_eco.hash: build/$(1)/5_route.odb $$(COMMON_$(1)) flow/stages/eco.tcl \
+    flow/blocks/$(1)/eco.tcl FORCE
+	$$(call stamp,$$^,$$(SETTINGS_$(1)))
+build/$(1)/5_eco.odb: build/$(1)/5_eco.hash
+	$$(call openroad,$(1),5_eco,eco)
+
+build/$(1)/6_final.hash: build/$(1)/5_eco.odb $$(COMMON_$(1)) flow/stages/final.tcl \
     flow/stages/gds.py $$(foreach partition,$$(PARTITIONS_$(1)),build/$$(partition)/6_final.gds) FORCE
 	$$(call stamp,$$^,$$(SETTINGS_$(1)))
 build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.spef \
@@ -121,6 +127,7 @@ place: $(B)/2_place.odb
 cts: $(B)/3_cts.odb
 groute: $(B)/4_groute.odb
 route: $(B)/5_route.odb
+eco: $(B)/5_eco.odb
 final: $(B)/6_final.odb
 abstract: $(call block_views,$(BLOCK))
 

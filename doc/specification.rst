@@ -134,12 +134,16 @@ Clocks, resets and crossings
 
 ``clk`` clocks everything but the register side of the bridge. ``csr_clk`` clocks the register side and scan chain 8. The only signals that cross between the two are the bridge's request and acknowledge levels, each through a two-flop ``tlc_sync``, and the address, write data and read data that they qualify. The held values are stable for at least two cycles of the receiving clock before they are used. The core-reset level is synchronized into ``csr_clk`` so that the bridge holds an access while the core side is in reset.
 
+Each level's clock tree is built after placement, on M4 to M6, with BUFx4 to BUFx12f buffers and a double-spaced rule on the root net only. The partition's tree has 116 gated branches (allocation-queue entries, header stages, beat copies, window entries, record queue and the macro wrappers). After the tree, its flops are clocked between 300 and 350 ps after the clock pin at SS, and the views give 235 to 296 ps at the pin's load.
+
+At the top, the tree builder reached the partition pins at its leaves and then delayed whole branches by about 600 ps to make up for the partitions' own insertion. The top's register tree is therefore built with the partition pins detached. The pins then hang on a trunk of their own: a buffer at the clock port, one above the middle of the partitions in the north channel and one between each pair, so each pin is 47 um from its driver. Delay cells are then added ahead of the trunk or of the register tree's root, one at a time, until the mean arrival at the top's flops is within 20 ps of the partitions' pins plus the views' insertion.
+
 Every flip-flop uses a synchronous reset from a per-domain reset synchronizer, because no ASAP7 scan flop has an asynchronous reset. Each synchronizer asserts asynchronously and releases on the second edge. The core reset then passes through a register at the top and a register per partition in the north channel, and the partition registers it once more at its edge. Every clock gate's enable includes the synchronous reset, so gated registers take their reset values. The synchronizer flops are the only non-scan flops. With ``scan_mode`` = 1 the synchronizers are bypassed.
 
 Scan
 ----
 
-Each partition has 8 scan chains and the top has 9. Chain k of 0 to 7 runs through the top's own ``clk`` flops and then chain k of partitions 0 to 3. Chain 8 holds the ``csr_clk`` flops alone, so that no chain mixes the two clocks. Flops are swapped for SDFH scan flops after the floorplan and stitched by location after global placement. SDFH has only an inverted output, so a chain inverts at every flop that it passes. The functional mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. The shift mode ``shift`` holds ``scan_en`` at 1 and times every clock at 10 ns. Clock gates take ``scan_en`` on their test enable.
+Each partition has 8 scan chains and the top has 9. Chain k of 0 to 7 runs from ``scan_in[k]`` through chain k of partitions 0 to 3, which the RTL connects, and then through the top's own ``clk`` flops to ``scan_out[k]``. Chain 8 holds the ``csr_clk`` flops alone, so that no chain mixes the two clocks. Flops are swapped for SDFH scan flops after the floorplan and stitched by location after global placement. SDFH has only an inverted output, so a chain inverts at every flop that it passes. The functional mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. The shift mode ``shift`` holds ``scan_en`` at 1 and times every clock at 10 ns. Clock gates take ``scan_en`` on their test enable.
 
 Timing
 ------
@@ -211,6 +215,8 @@ Power
 -----
 
 Each partition has M1 and M2 rails and M5 and M6 straps, and its power pins are its M6 straps. The top adds M7 straps over the partitions and an M8 and M9 mesh. The top is fed only at points on its M9 straps that stand for the SoC's bump array. The static IR-drop limit of 3% is shared as 1.5% in the partition and 1.5% at the top, because the drops of the two levels add. Sign-off counts each macro at its Liberty power plus 1.5 mW for each ``fakeregfile_128x64`` and 3 mW for each ``fakeram_256x128``. The kit's regfile view alone gives about 5.5 mW at full clock activity, so the macro current is overstated. The wrappers gate each macro clock with its enable, and the figures that rest on the macro views are estimates.
+
+The SoC feeds the block through a micro-bump array of 40 um pitch, with VDD and VSS bumps alternating in a checkerboard, so the bumps of one rail are 56.6 um apart on the diagonals and 80 um apart along a row or column. A flip-chip array of 130 um or more would not serve, because each M9 strap is 1.6 um wide and has about 0.22 ohm a micron. At that pitch a point midway between two bumps of its rail lies 130 um along the strap, about 29 ohm away, where 0.5 mA already drops 2% of the supply. The pitch is two strap pitches, so every bump lands on one M9 strap of its own rail. The columns stand on the VDD straps from x = 8.74 um and the rows start at y = 7.5 um, which places 39 VDD and 38 VSS bumps on the die, over the keep-out too. Each bump has a pad of about 16 um, and sign-off feeds its rail at three points on the strap under the pad, at its centre and 6 um above and below. The SoC must provide power bumps at this pitch or closer over the whole block.
 
 Protocol models
 ---------------

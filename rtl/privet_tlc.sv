@@ -116,13 +116,27 @@ module privet_tlc
     .reset    (csr_reset)
   );
 
+  // The registers and the log take copies of the core reset, each placed
+  // beside its unit. Synthesis keeps a register whose wire is marked keep
+  // apart from its twins.
+  (* keep *) logic regs_reset;
+  (* keep *) logic log_reset;
+
   always_ff @(posedge clk) begin
     core_reset <= core_reset_sync;
+    regs_reset <= core_reset_sync;
+    log_reset <= core_reset_sync;
   end
 
-  // partition resets, north channel
-  always_ff @(posedge clk) begin
-    port_reset <= {4{core_reset}};
+  // partition resets, one register each in the north channel
+  for (genvar p = 0; p < 4; p++) begin : g_port_reset
+    (* keep *) logic reset_copy;
+
+    always_ff @(posedge clk) begin
+      reset_copy <= core_reset;
+    end
+
+    assign port_reset[p] = reset_copy;
   end
 
   // delivery descriptors, north channel
@@ -206,14 +220,16 @@ module privet_tlc
     rec_data_q <= port_rec_data;
   end
 
-  // scan chains are stitched by the flow
-  /* verilator lint_off UNUSEDSIGNAL */
+  // scan chains
+  // Chains 0 to 7 run through the partitions in order, and the flow stitches
+  // the top's own flops in after port 3. Chain 8 is stitched by the flow.
   logic [3:0][7:0] port_scan_out;
-  logic [8:0]      scan_in_unused;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic            register_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_in_unused = scan_in;
-  assign scan_out = '0;
+  assign register_scan_in = scan_in[8];
+  assign scan_out = {1'b0, port_scan_out[3]};
 
   // partitions, west to east
   tlc_port u_port0 (
@@ -245,7 +261,7 @@ module privet_tlc
     .rec_first     (port_rec_first[0]),
     .rec_data      (port_rec_data[0]),
     .scan_en       (scan_en),
-    .scan_in       (8'd0),
+    .scan_in       (scan_in[7:0]),
     .scan_out      (port_scan_out[0])
   );
 
@@ -278,7 +294,7 @@ module privet_tlc
     .rec_first     (port_rec_first[1]),
     .rec_data      (port_rec_data[1]),
     .scan_en       (scan_en),
-    .scan_in       (8'd0),
+    .scan_in       (port_scan_out[0]),
     .scan_out      (port_scan_out[1])
   );
 
@@ -311,7 +327,7 @@ module privet_tlc
     .rec_first     (port_rec_first[2]),
     .rec_data      (port_rec_data[2]),
     .scan_en       (scan_en),
-    .scan_in       (8'd0),
+    .scan_in       (port_scan_out[1]),
     .scan_out      (port_scan_out[2])
   );
 
@@ -344,7 +360,7 @@ module privet_tlc
     .rec_first     (port_rec_first[3]),
     .rec_data      (port_rec_data[3]),
     .scan_en       (scan_en),
-    .scan_in       (8'd0),
+    .scan_in       (port_scan_out[2]),
     .scan_out      (port_scan_out[3])
   );
 
@@ -401,7 +417,7 @@ module privet_tlc
 
   tlc_regs u_regs (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (regs_reset),
     .test_enable      (scan_en),
     .access_valid     (access_valid),
     .access_write     (access_write),
@@ -432,7 +448,7 @@ module privet_tlc
   // record merge and log
   tlc_log u_log (
     .clk         (clk),
-    .reset       (core_reset),
+    .reset       (log_reset),
     .test_enable (scan_en),
     .record_valid(rec_valid_q),
     .record_first(rec_first_q),

@@ -42,6 +42,15 @@ input_ns = [0.0, 0.200]
 name = ["evt*", "rec*", "scan_out*"]
 output_ns = [0.0, 0.150]
 
+# The workload carries two headers a beat from about 30 ns to 1,600 ns. The
+# drop is taken at the slow corner, where it costs timing margin.
+[power]
+workload = "test=workload"
+from_ns = 100
+to_ns = 1600
+mode = "func"
+corner = "SS"
+
 [[coverage.exclude]]
 module = "tlc_report"
 text = ["sum > 6'd15 ? 4'd15"]

@@ -141,9 +141,8 @@ proc scan_instance_pin {inst name} {
 }
 
 # Chains by location after global placement. With a csr_clk port the last
-# chain holds the csr_clk flops and the others the clk flops. Every chain of
-# clk flops then runs on through the partitions in the order of their names,
-# on its own index. SDFH has only QN, so every stage inverts the shifted data.
+# chain holds the csr_clk flops and the others the clk flops. SDFH has only
+# QN, so every stage inverts the shifted data.
 proc stitch_scan_chains {chain_file} {
   set block [ord::get_db_block]
 
@@ -200,39 +199,40 @@ proc stitch_scan_chains {chain_file} {
   }
 
   # connections
+  # At the top the RTL already runs chain k from scan_in[k] through the
+  # partitions in order, so the top's own flops go between the last
+  # partition and scan_out[k].
   set report [open $chain_file w]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set net [$scan_in getNet]
-    set buffer [scan_port_buffer $net in]
-    if {$buffer eq "NULL"} {
-      set buffer [scan_add_port_buffer $scan_in]
-    }
-    set net [[$buffer findITerm Y] getNet]
-    set stages {}
-    foreach flop $members($chain) {
-      [$flop findITerm SI] connect $net
-      set net [scan_output_net [$flop findITerm QN]]
-      lappend stages [$flop getName]
-    }
-    if {$chain != $register_chain} {
-      foreach name $partitions {
-        set inst [$block findInst $name]
-        set partition_in [scan_instance_pin $inst "scan_in\[$chain\]"]
-        set old [$partition_in getNet]
-        $partition_in disconnect
-        scan_drop_if_unloaded $old
-        $partition_in connect $net
-        set net [scan_output_net [scan_instance_pin $inst "scan_out\[$chain\]"]]
-        lappend stages "$name/scan_out\[$chain\]"
-      }
-    }
     set buffer [scan_port_buffer [$scan_out getNet] out]
     if {$buffer eq "NULL"} {
       set buffer [scan_add_port_buffer $scan_out]
     }
     set chain_end [$buffer findITerm A]
+    set stages {}
+    if {$chain != $register_chain && [llength $partitions] > 0} {
+      set net [$chain_end getNet]
+      set last [scan_instance_pin [$block findInst [lindex $partitions end]] "scan_out\[$chain\]"]
+      if {$net ne [$last getNet]} {
+        error "scan: scan_out\[$chain\] is not driven by [lindex $partitions end]"
+      }
+      foreach name $partitions {
+        lappend stages "$name/scan_out\[$chain\]"
+      }
+    } else {
+      set input_buffer [scan_port_buffer [$scan_in getNet] in]
+      if {$input_buffer eq "NULL"} {
+        set input_buffer [scan_add_port_buffer $scan_in]
+      }
+      set net [[$input_buffer findITerm Y] getNet]
+    }
+    foreach flop $members($chain) {
+      [$flop findITerm SI] connect $net
+      set net [scan_output_net [$flop findITerm QN]]
+      lappend stages [$flop getName]
+    }
     set old [$chain_end getNet]
     $chain_end disconnect
     scan_drop_if_unloaded $old

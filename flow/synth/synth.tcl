@@ -53,6 +53,10 @@ foreach partition $partitions {
 read_slang -j 4 --keep-hierarchy --top $top {*}$sources
 hierarchy -check -top $top
 
+# A register whose wire is marked keep copies another for placement, so it
+# is not merged with its twin.
+setattr -set keep 1 w:* a:keep %i %ci1 {t:$dff} %i
+
 # generic synthesis, hierarchy kept
 synth -top $top -run :fine
 synth -top $top -run fine:check -noabc

@@ -41,6 +41,17 @@ set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # between that stage's estimate and the extracted layout.
 set setup_margin {place 20 cts 40 groute 20 route 10}
 set hold_margin 6
+# The top's shift paths cross between gated groups whose arrivals spread by
+# up to 300 ps, and their hold repair ran past the default cap of a fifth of
+# the instance count, so the top's repair may add twice that.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  with_scan_enables_free {
+    repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations -max_buffer_percent 40
+  }
+  set_dont_use $delay_cells
+}
 # Setup repair covers every failing endpoint. On the first netlist, 800 ps
 # short, one pass over 3,600 failing endpoints took over an hour. Since the
 # late paths were mended in the RTL, a placement's repair takes under a minute.

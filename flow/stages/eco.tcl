@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] .. lib flow.tcl]
+
+set ::clock_tree_built 1
+read_stage 5_route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_parasitics -ext_model_file $rcx_rules
+report_stage 5_route_extracted
+
+# cells before the edits
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+source [file join $block_dir eco.tcl]
+detailed_placement
+check_placement
+
+# Every net on a new, resized or moved cell loses its wires, because the
+# router keeps a routed net as it is even where a pin under it has changed.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+global_route -end_incremental -congestion_report_file [file join $report_dir 5_eco_congestion.rpt]
+detailed_route -output_drc [file join $report_dir 5_eco_drc.rpt]
+
+extract_parasitics -ext_model_file $rcx_rules
+report_stage 5_eco
+save_stage 5_eco

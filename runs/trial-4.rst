@@ -1,0 +1,49 @@
+Trial 4: placed timing met at both levels
+=========================================
+
+The partition was synthesized with ``PW_WINDOW`` = 16 and placed on an outline re-derived from that netlist (88.992 x 221.4 um, 53.8% at the floorplan), with setup repair added to the placement stage. The top was placed on a die of 433.296 x 255.0 um with the partition's views from its clock tree.
+
+Synthesis gave 57,978 cells for the partition (50,675 logic, 13,812 flops) and 19,852 for the top. The window setting took 6,400 cells off the partition, against 64,329 at 32.
+
+Trial 3 left the partition 201.6 ps short at placement. Two paths remained, each fixed in the RTL:
+
+* The request intake's head, tail and count registers waited on the matcher's write-back flags, which in turn waited on the timeout scan's expire flag and its fan-out into the bypass selects. The scan now offers the next cycle's expire flag, and the matcher registers it with the tag compare, so the bypass select leaves a register. Lane 1's allocation word is chosen after its register, so the late lane select drives 7 tag bits instead of 51.
+* The ordering checker's violating-entry pick, a priority chain over the window, halves with the window.
+
+At the top, the worst path ran from the bridge in the west strip to the registers (-228.1 ps). The registers now take the access once more on their own side, decode the counter index a cycle ahead, and the log registers its read request, since the registers lie along the north channel and the log in the east column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - trial 3 (b180234)
+     - trial 4
+   * - ``tlc_port``
+     - placement, before repair
+     - -201.6 ps
+     - -194.6 ps, TNS -3.4 ns (was -10.5 ns)
+   * - ``tlc_port``
+     - placement, repaired with a 20 ps margin
+     - not run
+     - +12.3 ps, TNS 0
+   * - ``tlc_port``
+     - clock tree, repaired with a 40 ps margin
+     - -71.8 ps, hold -26.5 ps, 13,376 hold buffers
+     - +31.2 ps, hold +3.9 ps, 5,871 hold buffers
+   * - ``tlc_port``
+     - global route
+     - did not converge in 35 minutes
+     - +22.7 ps, hold +5.7 ps, no overflow, 7 minutes
+
+The hold buffers fell by more than half when the hold margin went from 15 to 6 ps and the kit's delay cells were allowed to hold repair. Before repair, 12,015 endpoints missed hold by 3.8 ps on average against the 15 ps margin. Of the 6,027 buffers left at a 6 ps margin, 4,307 sit on scan inputs, where chains stitched by location cross between gated branches whose arrivals differ by up to 50 ps.
+
+::
+
+    Clock clk
+     278.31 source latency u_req_intake.stage_header[1495]$_DFF_P_/CLK ^
+    -327.69 target latency u_req_intake.stage_header[1509]$_DFF_P_/CLK ^
+      -8.00 clock uncertainty
+     -49.18 CRPR
+    --------------
+    -106.56 hold skew
