@@ -24,6 +24,7 @@ ABSTRACT_FROM ?= 3_cts
 all: final
 
 include flow/synth/synth.mk
+include scripts/checks.mk
 
 # technology
 TECH := build/tech/tech.tcl
@@ -171,6 +172,12 @@ signoff:
 	$(MAKE) final check-floorplan BLOCK=tlc_port ABSTRACT_FROM=6_final
 	$(MAKE) final check-floorplan BLOCK=privet_tlc ABSTRACT_FROM=6_final
 	scripts/four_state_sim --out build/four_state
+	$(MAKE) check-vt BLOCK=tlc_port
+	$(MAKE) check-vt BLOCK=privet_tlc
+	$(MAKE) rc-correlation
+	$(MAKE) stage-margins BLOCK=tlc_port
+	$(MAKE) stage-margins BLOCK=privet_tlc
+	$(MAKE) flat-timing
 	signoff run signoff/tlc_port.toml
 	signoff run signoff/privet_tlc.toml
 

@@ -29,6 +29,17 @@ proc repair_hold {} {
   set_dont_use $delay_cells
 }
 
+# extract_parasitics alone leaves the timer without wire parasitics in this
+# OpenROAD (80,339 drivers unannotated on a routed partition), so the result
+# goes through a SPEF file and is read back for every corner.
+proc extract_to_timer {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc read_netlist {netlist} {
   read_verilog $netlist
   link_design $::design

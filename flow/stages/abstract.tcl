@@ -17,6 +17,9 @@ switch $source {
   4_groute {estimate_parasitics -global_routing}
   default {
     extract_parasitics -ext_model_file $rcx_rules
+    set spef [file join $build_dir abstract_$corner.spef]
+    write_spef $spef
+    read_spef $spef
   }
 }
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. lib flow.tcl]
 set ::clock_tree_built 1
 read_stage 5_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -ext_model_file $rcx_rules
+extract_to_timer [file join $build_dir 5_route.spef]
 report_stage 5_route_extracted
 
 # cells before the edits
@@ -45,6 +45,6 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_eco_congestion.rpt]
 detailed_route -output_drc [file join $report_dir 5_eco_drc.rpt]
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_to_timer [file join $build_dir 5_eco.spef]
 report_stage 5_eco
 save_stage 5_eco

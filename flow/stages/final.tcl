@@ -12,8 +12,7 @@ write_def [file join $build_dir 6_final.def]
 write_verilog -remove_cells [concat $tap_cell $filler_cells] [file join $build_dir 6_final.v]
 write_sdc [file join $build_dir 6_final.sdc]
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $build_dir 6_final.spef]
+extract_to_timer [file join $build_dir 6_final.spef]
 report_stage 6_final
 
 # GDS, with the SRAM stand-ins, which have no layout of their own
