@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=registers",
@@ -63,7 +63,9 @@
       "+test=reset_core",
       "+test=reset_csr",
       "+test=reset_read",
-      "+test=flush"
+      "+test=flush",
+      "+test=timeout",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",

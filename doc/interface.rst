@@ -446,7 +446,7 @@ Completions are not flagged in two cases, and are then counted as completions on
 Completion timeout
 ------------------
 
-A tick is ``cfg_tick_div`` + 1 cycles. Each entry keeps the 8-bit tick count at which it was written. The scan visits one tag a cycle, so each tag once in 128 cycles, and a valid entry times out when the ticks since it was written reach ``cfg_timeout``. The entry is then cleared and a completion timeout is reported, between ``cfg_timeout`` ticks and ``cfg_timeout`` + 1 ticks plus 128 cycles after the request was written. An allocation to the same tag in the same cycle wins over the timeout clear. An untracked mark is cleared silently at its timeout. ``cfg_timeout`` must be at least 1, ``cfg_timeout`` x (``cfg_tick_div`` + 1) must be at least 8 cycles, and (256 - ``cfg_timeout``) x (``cfg_tick_div`` + 1) must be at least 256 cycles. The limit should be no longer than the root port's own completion timeout, because a tag that the root port reissues after its own timeout is otherwise reported as a tracking overflow.
+A tick is ``cfg_tick_div`` + 1 cycles. Each entry keeps the 8-bit tick count at which it was written. The scan visits one tag a cycle, so each tag once in 128 cycles, and a valid entry times out when the ticks since it was written reach ``cfg_timeout``. The entry is then cleared and a completion timeout is reported. Because a request can be written just before a tick, that happens between ``cfg_timeout`` - 1 ticks plus one cycle and ``cfg_timeout`` ticks plus 128 cycles after the request was written. An allocation to the same tag in the same cycle wins over the timeout clear. An untracked mark is cleared silently at its timeout. ``cfg_timeout`` must be at least 2, (``cfg_timeout`` - 1) x (``cfg_tick_div`` + 1) must be at least 8 cycles, and (256 - ``cfg_timeout``) x (``cfg_tick_div`` + 1) must be at least 256 cycles. The limit should be no longer than the root port's own completion timeout, because a tag that the root port reissues after its own timeout is otherwise reported as a tracking overflow.
 
 Delivery descriptors and ordering
 ---------------------------------

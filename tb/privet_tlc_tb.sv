@@ -6,9 +6,9 @@ package privet_tlc_bench_pkg;
 
   import privet_tlc_model_pkg::*;
 
-  localparam int DELIVERY_DELAY = 10;
+  localparam int DELIVERY_DELAY = 8;
   localparam int PLAN_AHEAD = 2;
-  localparam int WINDOW_LIMIT = 24;
+  localparam int WINDOW_LIMIT = 16;
   localparam int RECORD_SPACING = 9;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
@@ -70,6 +70,9 @@ package privet_tlc_bench_pkg;
     int intent;
     read_item read;
     bit driven;
+    bit lost;
+    bit dropped;
+    int queued;
     bit observed;
     longint clock_edge;
     int slot;
@@ -84,6 +87,9 @@ package privet_tlc_bench_pkg;
       intent = -1;
       read = null;
       driven = 0;
+      lost = 0;
+      dropped = 0;
+      queued = 0;
       observed = 0;
       clock_edge = 0;
       slot = 0;
@@ -100,6 +106,7 @@ package privet_tlc_bench_pkg;
     bit tracked;
     int intent;
     bit timeout_expected;
+    bit dropped;
     read_item read;
     bit observed;
     longint clock_edge;
@@ -111,6 +118,7 @@ package privet_tlc_bench_pkg;
       tracked = 1;
       intent = -1;
       timeout_expected = 0;
+      dropped = 0;
       read = null;
       observed = 0;
       clock_edge = 0;
@@ -134,6 +142,7 @@ package privet_tlc_bench_pkg;
     int remaining;
     logic [6:0] lower;
     longint due;
+    longint ready;
     int split_percent;
   endclass
 
@@ -233,7 +242,13 @@ package privet_tlc_bench_pkg;
     tag_state tag_entry[PORTS][128];
     bit tag_valid[PORTS][128];
     bit tag_written[PORTS][128];
+    bit tag_untracked[PORTS][128];
+    longint untracked_since[PORTS][128];
     tlp_item window[PORTS][$];
+    int window_size[PORTS];
+    int dropped_posted[PORTS];
+    bit marker_valid[PORTS];
+    logic [15:0] marker_seq[PORTS];
     longint record_low[PORTS];
     longint record_high[PORTS];
     logic [15:0] rx_sequence[PORTS];
@@ -258,6 +273,7 @@ package privet_tlc_bench_pkg;
     int bg_request_percent[PORTS];
     bit bg_variety[PORTS];
     read_item bg_reads[PORTS][$];
+    longint bg_posted_edges[PORTS][$];
     longint bg_free_after[PORTS][128];
 
     int directed_index[PORTS];
@@ -277,6 +293,7 @@ package privet_tlc_bench_pkg;
       for (int port = 0; port < PORTS; port++) begin
         pins[port] = new();
         clear_port_state(port);
+        window_size[port] = WINDOW_LIMIT;
         record_low[port] = -100;
         record_high[port] = -100;
         rx_sequence[port] = '0;
@@ -330,9 +347,13 @@ package privet_tlc_bench_pkg;
       for (int index = 0; index < 128; index++) begin
         tag_valid[port][index] = 0;
         tag_written[port][index] = 0;
+        tag_untracked[port][index] = 0;
         tag_entry[port][index] = null;
       end
       window[port].delete();
+      dropped_posted[port] = 0;
+      marker_valid[port] = 0;
+      model.set_incomplete(port, 0);
     endfunction
 
     function void start_recovery(int port);
@@ -594,13 +615,28 @@ package privet_tlc_bench_pkg;
       return item;
     endfunction
 
-    // a memory read sent by the device, which the checker ignores
-    function tlp_item make_ignored();
+    // requests the checker ignores
+    function tlp_item make_ignored(int variant = 0);
       tlp_item item;
+      logic [2:0] format;
+      logic [4:0] kind_type;
       item = new(TLP_IGNORED);
-      item.header[0] = first_dword(3'b000, 5'b00000, 10'(random32()), 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
+      case (variant)
+        1: {format, kind_type} = {3'b001, 5'b00000};
+        2: {format, kind_type} = {3'b000, 5'b00001};
+        3: {format, kind_type} = {3'b010, 5'b00010};
+        4: {format, kind_type} = {3'b000, 5'b00100};
+        5: {format, kind_type} = {3'b010, 5'b00101};
+        6: {format, kind_type} = {3'b011, 5'b01100};
+        7: {format, kind_type} = {3'b010, 5'b01101};
+        8: {format, kind_type} = {3'b011, 5'b01110};
+        default: {format, kind_type} = {3'b000, 5'b00000};
+      endcase
+      item.header_dwords = format[0] ? 4 : 3;
+      item.header[0] = first_dword(format, kind_type, 10'(random32()), 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
       item.header[1] = {16'(random32()), 8'(random32()), 8'h0F};
       item.header[2] = random32() & 32'hFFFF_FFFC;
+      item.header[3] = random32() & 32'hFFFF_FFFC;
       return item;
     endfunction
 
@@ -616,7 +652,15 @@ package privet_tlc_bench_pkg;
         0: item.header[0] = first_dword(3'b100, 5'b10011, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
         1: item.header[0] = first_dword(3'b000, 5'b11011, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
         2: item.header[0] = first_dword(3'b011, 5'b01010, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
-        default: item.header[0] = first_dword(3'b001, 5'b00100, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
+        3: item.header[0] = first_dword(3'b001, 5'b00100, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
+        4: item.header[0] = first_dword(3'b010, 5'b01111, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
+        5: item.header[0] = first_dword(3'b010, 5'b10000, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
+        6: item.header[0] = first_dword(3'b000, 5'b01100, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
+        7: item.header[0] = first_dword(3'b001, 5'b01011, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
+        8: item.header[0] = first_dword(3'b011, 5'b00010, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
+        9: item.header[0] = first_dword(3'b000, 5'b00011, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
+        10: item.header[0] = first_dword(3'b010, 5'b00110, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
+        default: item.header[0] = first_dword(3'b110, 5'b00000, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 10'd1);
       endcase
       return item;
     endfunction
@@ -683,9 +727,13 @@ package privet_tlc_bench_pkg;
 
     // expected records
 
-    function void emit_record(int port, int class_code, log_record record, longint low, longint high);
-      if (low <= record_high[port] || low < record_low[port] + RECORD_SPACING)
+    // a crowded record follows the last one closely, and the test places it in the queue itself
+    function void emit_record(int port, int class_code, log_record record, longint low, longint high,
+                              bit crowded = 0);
+      if (low <= record_high[port] || (!crowded && low < record_low[port] + RECORD_SPACING))
         fault($sformatf("records of port %0d too close at edge %0d", port, low));
+      if (dropped_posted[port] > 0)
+        record.words[0][7] = 1'b1;
       record_low[port] = low;
       record_high[port] = high;
       record.arrival_low = low;
@@ -726,6 +774,20 @@ package privet_tlc_bench_pkg;
       byte_count = (dword1[11:0] == 0) ? 4096 : int'(dword1[11:0]);
       lower = dword2[6:0];
       expected = '0;
+      carried = with_data ? min_int(byte_count, 4 * length - int'(lower[1:0])) : 0;
+      if (tag_untracked[port][index]) begin
+        longint tick;
+        tick = longint'(model.tick_div) + 1;
+        if (now > untracked_since[port][index] + (longint'(model.timeout) + 1) * tick + 200) begin
+          tag_untracked[port][index] = 0;
+        end else begin
+          if (now > untracked_since[port][index] + (longint'(model.timeout) - 1) * tick)
+            fault($sformatf("port %0d completion to tag 0x%03h near the timeout of its mark", port, tag));
+          if (!with_data || dword1[15:13] != 3'b000 || byte_count <= carried)
+            tag_untracked[port][index] = 0;
+          return -1;
+        end
+      end
       if (!tag_valid[port][index]) begin
         if (!tag_written[port][index]) begin
           if (model.recovery[port] == 1)
@@ -739,7 +801,6 @@ package privet_tlc_bench_pkg;
       expected = {12'h000, entry.lower, 13'(entry.remaining)};
       if (dword2[31:16] != entry.requester || tag[9:7] != entry.tag[9:7])
         return 1;
-      carried = with_data ? min_int(byte_count, 4 * length - int'(lower[1:0])) : 0;
       result = -1;
       update = 1;
       ended = 0;
@@ -771,6 +832,25 @@ package privet_tlc_bench_pkg;
       return result;
     endfunction
 
+    // a missing posted request spends the dropped count, except one from before the
+    // reset or flush, found in recovery by its age against the first one entered
+    function bit spend_dropped(int port, logic [15:0] seq);
+      logic [15:0] age;
+      if (dropped_posted[port] == 0)
+        return 0;
+      if (model.recovery[port] != 0) begin
+        if (model.recovery[port] < 0)
+          fault($sformatf("port %0d dropped count spent while recovery is not known", port));
+        age = marker_seq[port] - seq;
+        if (!marker_valid[port] || (age >= 16'd1 && age <= 16'd32767))
+          return 0;
+      end
+      dropped_posted[port]--;
+      if (dropped_posted[port] == 0)
+        model.set_incomplete(port, 0);
+      return 1;
+    endfunction
+
     function bit release_entry(int port, logic [15:0] seq);
       for (int index = 0; index < window[port].size(); index++) begin
         if (window[port][index].seq == seq) begin
@@ -792,7 +872,7 @@ package privet_tlc_bench_pkg;
           if (result != item.intent)
             fault($sformatf("port %0d completion judged %0d, planned %0d", port, result, item.intent));
           if (result >= 0) begin
-            if (item.slot == 1 && lane_reported) begin
+            if ((item.slot == 1 && lane_reported) || item.dropped) begin
               model.report(port, result, null);
               model.dropped_record(port);
             end else begin
@@ -806,16 +886,34 @@ package privet_tlc_bench_pkg;
               record.care[3] = '1;
               for (int word = 0; word < 4; word++)
                 record.words[4 + word] = item.body[word];
-              emit_record(port, result, record, item.clock_edge + 5, item.clock_edge + 5);
+              emit_record(port, result, record, item.clock_edge + 5 + 8 * item.queued,
+                          item.clock_edge + 5 + 8 * item.queued, item.queued > 0);
             end
             lane_reported = 1;
           end
         end
         TLP_POSTED: begin
           model.count(port, 11);
-          window[port].push_back(item);
-          if (window[port].size() > WINDOW_LIMIT)
-            fault($sformatf("port %0d ordering window may overflow", port));
+          if (item.lost) begin
+            record = new_record(port, 9, item.slot, item.seq,
+                                $sformatf("posted overflow slot %0d edge %0d", item.slot, item.clock_edge));
+            record.care[0][7] = 1'b0;
+            record.words[2] = 32'(item.clock_edge - stamp_origin);
+            record.words[3] = 32'(item.clock_edge - stamp_origin + 3);
+            record.care[2] = '1;
+            record.care[3] = '1;
+            for (int word = 0; word < 4; word++)
+              record.words[4 + word] = item.body[word];
+            emit_record(port, 9, record, item.clock_edge + 3, item.clock_edge + 3);
+            dropped_posted[port]++;
+            model.set_incomplete(port, 1);
+          end else begin
+            window[port].push_back(item);
+            if (!marker_valid[port]) begin
+              marker_valid[port] = 1;
+              marker_seq[port] = item.seq;
+            end
+          end
         end
         TLP_MALFORMED: begin
           record = new_record(port, 8, item.slot, item.seq,
@@ -842,6 +940,20 @@ package privet_tlc_bench_pkg;
       index = int'(read.tag[6:0]);
       stamp = item.clock_edge - stamp_origin;
       model.count(port, 13);
+      if (item.dropped) begin
+        record = new_record(port, 9, item.slot, 16'(read.tag), $sformatf("request dropped edge %0d", item.clock_edge));
+        record.care[0][6] = 1'b0;
+        record.words[2] = 32'(stamp);
+        record.words[3] = 32'(stamp + 6);
+        record.care[2] = '1;
+        record.care[3] = '1;
+        for (int word = 0; word < 4; word++)
+          record.words[4 + word] = item.header[word];
+        emit_record(port, 9, record, item.clock_edge + 6, item.clock_edge + 6);
+        tag_untracked[port][index] = 1;
+        untracked_since[port][index] = item.clock_edge;
+        return;
+      end
       if (tag_valid[port][index]) begin
         if (item.intent != 9)
           fault($sformatf("port %0d request replaces tag 0x%03h", port, read.tag));
@@ -868,7 +980,10 @@ package privet_tlc_bench_pkg;
       tag_entry[port][index] = entry;
       tag_valid[port][index] = 1;
       tag_written[port][index] = 1;
-      if (item.timeout_expected) begin
+      if (item.timeout_expected && model.masked(6)) begin
+        model.report(port, 6, null);
+        tag_valid[port][index] = 0;
+      end else if (item.timeout_expected) begin
         longint tick;
         longint limit;
         tick = longint'(model.tick_div) + 1;
@@ -891,8 +1006,8 @@ package privet_tlc_bench_pkg;
       log_record record;
       model.count(port, 12);
       if (item.discard) begin
-        if (item.kind == 2'd0)
-          void'(release_entry(port, seq));
+        if (item.kind == 2'd0 && !release_entry(port, seq))
+          void'(spend_dropped(port, seq));
         if (item.intent >= 0)
           fault("discard planned to report");
         return;
@@ -913,7 +1028,7 @@ package privet_tlc_bench_pkg;
       end
       result = (violators.size() > 0) ? 7 : -1;
       missing = 0;
-      if (item.kind == 2'd0 && !release_entry(port, seq) && result < 0) begin
+      if (item.kind == 2'd0 && !release_entry(port, seq) && !spend_dropped(port, seq) && result < 0) begin
         if (model.recovery[port] == 0) begin
           result = 7;
           missing = 1;
@@ -954,6 +1069,8 @@ package privet_tlc_bench_pkg;
       drive_receive(port, clock_edge, plan);
       drive_requests(port, clock_edge, plan);
       drive_deliveries(port, clock_edge, plan);
+      if (window[port].size() > window_size[port])
+        fault($sformatf("port %0d ordering window may overflow", port));
     endfunction
 
     function bit in_window(int port, longint clock_edge);
@@ -1189,39 +1306,53 @@ package privet_tlc_bench_pkg;
       bit writeback;
       bit fill;
       int index;
+      int room;
 
-      // completions that are due, oldest request first
+      // window room
+      while (bg_posted_edges[port].size() > 0 && bg_posted_edges[port][0] <= clock_edge - DELIVERY_DELAY)
+        void'(bg_posted_edges[port].pop_front());
+      room = WINDOW_LIMIT - bg_posted_edges[port].size();
+      fill = bg_mode[port] == BG_RUN && clock_edge <= bg_rx_end[port];
+
+      // completions that are due, oldest request first, then early ones while the window is full
       used = 0;
       writeback = 0;
       slots[0] = null;
       slots[1] = null;
       if (clock_edge >= bg_rx_start[port]) begin
-        index = 0;
-        while (used < 2 && index < bg_reads[port].size()) begin
-          read_item read;
-          tlp_item item;
-          bit last;
-          bit split_allowed;
-          read = bg_reads[port][index];
-          if (read.due > clock_edge) begin
-            index++;
-            continue;
-          end
-          split_allowed = !writeback || (used == 1 && slots[0].read == read);
-          item = next_fragment(read, split_allowed, last);
-          slots[used] = item;
-          used++;
-          if (last) begin
-            bg_free_after[port][read.tag[6:0]] = clock_edge + 8;
-            bg_reads[port].delete(index);
-          end else begin
-            writeback = 1;
-            read.due = clock_edge + longint'(random_range(0, 4));
+        for (int pass = 0; pass < 2; pass++) begin
+          if (pass == 1 && !(fill && 2 - used > room))
+            break;
+          index = 0;
+          while (used < 2 && index < bg_reads[port].size()) begin
+            read_item read;
+            tlp_item item;
+            bit last;
+            bit split_allowed;
+            read = bg_reads[port][index];
+            if (read.due > clock_edge && (pass == 0 || read.ready > clock_edge)) begin
+              index++;
+              continue;
+            end
+            split_allowed = !writeback || (used == 1 && slots[0].read == read);
+            item = next_fragment(read, split_allowed, last);
+            slots[used] = item;
+            used++;
+            if (last) begin
+              bg_free_after[port][read.tag[6:0]] = clock_edge + 8;
+              bg_reads[port].delete(index);
+            end else begin
+              writeback = 1;
+              read.due = clock_edge + longint'(random_range(0, 4));
+            end
           end
         end
-        fill = bg_mode[port] == BG_RUN && clock_edge <= bg_rx_end[port];
-        while (fill && used < 2) begin
-          slots[used] = (bg_variety[port] && chance(3)) ? make_ignored() : bg_new_posted(port);
+        while (fill && used < 2 && room > 0) begin
+          slots[used] = (bg_variety[port] && chance(3)) ? make_ignored(random_range(0, 8)) : bg_new_posted(port);
+          if (slots[used].kind == TLP_POSTED) begin
+            bg_posted_edges[port].push_back(clock_edge);
+            room--;
+          end
           used++;
         end
       end
@@ -1255,7 +1386,8 @@ package privet_tlc_bench_pkg;
             read_item read;
             int slot;
             read = bg_new_read(port, index);
-            read.due = clock_edge + 10 + longint'(random_range(0, 20));
+            read.ready = clock_edge + 10;
+            read.due = read.ready + longint'(random_range(0, 20));
             bg_free_after[port][index] = NEVER;
             bg_reads[port].push_back(read);
             slot = random_range(0, 1);
@@ -1405,7 +1537,7 @@ package privet_tlc_bench_pkg;
           return at + 26;
         end
         8: begin
-          item = make_malformed(random_range(0, 3));
+          item = make_malformed(random_range(0, 11));
           item.start = random_range(0, 12);
           place_tlp(port, at, 0, item);
           return at + 14;
@@ -2016,14 +2148,15 @@ module privet_tlc_tb;
       count_before[port] += value;
     end
     state.rx_sequence[3] = 16'hFC00;
-    first = cycle + 60;
+    first = cycle + 80;
     last = first + beats - 1;
     for (int port = 0; port < PORTS; port++) begin
       state.window_check[port] = 1;
       state.window_first[port] = first;
       state.window_last[port] = last;
       state.bg_variety[port] = 0;
-      state.bg_start(port, first - 40, first, last, last - 150);
+      state.bg_request_percent[port] = 80;
+      state.bg_start(port, first - 60, first, last, last - 150);
     end
     wait_edge(first);
     window_start_ns = $realtime;
@@ -2251,6 +2384,25 @@ module privet_tlc_tb;
       next_edge[port] = start + 40;
     end
 
+    // slot 1 violation
+    for (int port = 0; port < PORTS; port++) begin
+      tlp_item posted[4];
+      delivery_item delivery;
+      longint start;
+      start = next_edge[port];
+      for (int index = 0; index < 4; index++) begin
+        posted[index] = state.make_posted(index % 2, 16'h0D00 + 16'(index), 3'd4, index == 2, 1'b0);
+        state.place_tlp(port, start + index, 0, posted[index]);
+      end
+      state.place_delivery(port, start + 12, 0, state.delivery_of(posted[0]));
+      state.place_delivery(port, start + 13, 0, state.delivery_of(posted[2]));
+      delivery = state.delivery_of(posted[3]);
+      delivery.intent = 7;
+      state.place_delivery(port, start + 13, 1, delivery);
+      state.place_delivery(port, start + 14, 1, state.delivery_of(posted[1]));
+      next_edge[port] = start + 30;
+    end
+
     // two failing completions in one beat: the queue takes one record a cycle
     begin
       tlp_item first_item;
@@ -2268,6 +2420,25 @@ module privet_tlc_tb;
     next_edge[1] = state.inject_class(1, 6, next_edge[1]);
     wait_edge(next_edge[1] + 20);
     check_all("records of every class", 1000);
+
+    // malformed kinds in lane 1, read back by word 0
+    state.phase = "malformed in lane 1";
+    reg_write(ADDR_LOG_CLEAR, 32'h1);
+    at = cycle + 6;
+    for (int port = 0; port < PORTS; port++) begin
+      next_edge[port] = at + 2 * port;
+      for (int variant = 0; variant < 12; variant++) begin
+        tlp_item item;
+        item = state.make_malformed(variant);
+        item.start = state.random_range(4, 12);
+        state.place_tlp(port, next_edge[port], 0, state.make_ignored((variant + port) % 9));
+        state.place_tlp(port, next_edge[port], 1, item);
+        next_edge[port] += 10;
+      end
+    end
+    wait_edge(at + 140);
+    check_log(0);
+    reg_write(ADDR_LOG_CLEAR, 32'h1);
 
     // fill past the log's depth, all ports in the same cycles
     state.phase = "fill";
@@ -2338,21 +2509,35 @@ module privet_tlc_tb;
       check_ras($sformatf("class %0d cleared", class_code));
     end
 
-    // a map that uses every level
-    state.phase = "severity map";
+    // idle lines under uniform maps
+    state.phase = "idle levels";
+    for (int level = 3; level >= 0; level--) begin
+      reg_write(ADDR_SEVERITY, {12'h0, {CLASSES{2'(level)}}});
+      wait_cycles(4);
+      check_ras($sformatf("idle at level %0d", level));
+    end
+
+    // each class at each level
+    for (int turn = 0; turn < 4; turn++) begin
+      state.phase = $sformatf("severity map %0d", turn);
+      severity = '0;
+      for (int class_code = 0; class_code < CLASSES; class_code++)
+        severity[2 * class_code +: 2] = 2'((class_code + turn + 1) % 4);
+      reg_write(ADDR_SEVERITY, {12'h0, severity});
+      for (int class_code = 0; class_code < CLASSES; class_code++) begin
+        int port;
+        port = (class_code + turn + 1) % PORTS;
+        wait_edge(state.inject_class(port, class_code, cycle + 6) + 30);
+        check_ras($sformatf("class %0d raised", class_code));
+        reg_write(status_address(port), 32'h1 << class_code);
+        wait_cycles(4);
+        check_ras($sformatf("class %0d cleared", class_code));
+      end
+    end
     severity = '0;
     for (int class_code = 0; class_code < CLASSES; class_code++)
       severity[2 * class_code +: 2] = 2'((class_code + 1) % 4);
     reg_write(ADDR_SEVERITY, {12'h0, severity});
-    for (int class_code = 0; class_code < CLASSES; class_code++) begin
-      int port;
-      port = (class_code + 1) % PORTS;
-      wait_edge(state.inject_class(port, class_code, cycle + 6) + 30);
-      check_ras($sformatf("class %0d raised", class_code));
-      reg_write(status_address(port), 32'h1 << class_code);
-      wait_cycles(4);
-      check_ras($sformatf("class %0d cleared", class_code));
-    end
 
     // the line stays while any port holds its bit
     state.phase = "two ports";
@@ -2727,6 +2912,359 @@ module privet_tlc_tb;
   endtask
 
 
+  // a long tick makes a stamp one tick off show as an early timeout. timeouts are
+  // kept 12 tags apart, so that their records never overflow the partition's queue
+  task automatic test_timeout();
+    longint base;
+    int offsets[4];
+    start_up();
+    quick_config();
+    reg_write(ADDR_MASK, 32'h0000_0040);
+    reg_write(ADDR_TICK_DIV, 32'h0000_00FF);
+    reg_write(ADDR_TIMEOUT, 32'h0000_0003);
+    wait_cycles(600);
+
+    // rounds 2 and 3 start an odd number of ticks after 0 and 1, so every stamp is seen odd
+    offsets = '{0, 5, 11, 16};
+    base = cycle + 10;
+    for (int round = 0; round < 4; round++) begin
+      longint start;
+      start = base + 256 * offsets[round];
+      for (int port = 0; port < PORTS; port++) begin
+        int expiring;
+        int waiting;
+        expiring = 0;
+        waiting = 0;
+        for (int index = 0; index < 128; index++) begin
+          read_item read;
+          read = state.bg_new_read(port, index);
+          if (index % 12 == round) begin
+            read.request.timeout_expected = 1;
+            state.place_request(port, start + 330 + expiring / 2, expiring % 2, read.request);
+            expiring++;
+          end else begin
+            state.place_request(port, start + 450 + waiting / 2, waiting % 2, read.request);
+            state.place_tlp(port, start + 920 + waiting / 2, waiting % 2, state.whole_completion(read));
+            waiting++;
+          end
+        end
+      end
+    end
+    wait_edge(base + 256 * offsets[3] + 1300);
+    check_all("timeouts", 0);
+
+    // each tag times out alone, so that its record shows the whole tag
+    state.phase = "timeout keys";
+    reg_write(ADDR_MASK, 32'h0);
+    reg_write(ADDR_TICK_DIV, 32'h0000_0003);
+    reg_write(ADDR_TIMEOUT, 32'h0000_0008);
+    for (int part = 0; part < 4; part++) begin
+      reg_write(ADDR_LOG_CLEAR, 32'h1);
+      base = cycle + 10;
+      for (int round = 0; round < 32; round++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          int index;
+          read_item expiring;
+          read_item other;
+          longint at;
+          index = (32 * part + round + 37 * port) % 128;
+          at = base + 200 * round;
+          expiring = state.bg_new_read(port, index);
+          expiring.request.timeout_expected = 1;
+          other = state.bg_new_read(port, (index + 64) % 128);
+          state.place_request(port, at, round % 2, expiring.request);
+          state.place_request(port, at, 1 - round % 2, other.request);
+          state.place_tlp(port, at + 12, 0, state.whole_completion(other));
+        end
+      end
+      wait_edge(base + 200 * 32 + 20);
+      state.phase = $sformatf("timeout keys %0d", part);
+      check_log(0);
+    end
+    check_counters(4'hF);
+    check_status();
+    check_ras("timeout keys");
+  endtask
+
+  // window, record and allocation queue overflow
+  task automatic test_overflow();
+    longint at;
+    int size[PORTS];
+    tlp_item early[PORTS];
+    start_up();
+    quick_config();
+
+    // window size, from the posted requests that it turns away
+    state.phase = "window size";
+    reg_write(ADDR_MASK, 32'h0000_0200);
+    at = cycle + 6;
+    for (int port = 0; port < PORTS; port++) begin
+      state.window_size[port] = 48;
+      for (int index = 0; index < 48; index++)
+        state.place_tlp(port, at + 10 * index + port, 0, state.make_posted(0, 16'h0F00 + 16'(port), 3'd6, 1'b0, 1'b0));
+    end
+    wait_edge(at + 490);
+    for (int port = 0; port < PORTS; port++) begin
+      logic [31:0] value;
+      bit error;
+      bit acked;
+      int lost;
+      csr_access(0, count_address(port, 9), '0, value, error, acked);
+      lost = int'(value - 32'(model.counters[port][9]));
+      size[port] = 48 - lost;
+      $display("port %0d: ordering window of %0d entries", port, size[port]);
+      if (size[port] < 16 || size[port] > 48) begin
+        mismatch($sformatf("port %0d turned away %0d of 48 posted requests", port, lost));
+        size[port] = 16;
+        lost = 32;
+      end
+      if (lost > 0) begin
+        state.window[port] = state.window[port][0:size[port] - 1];
+        state.dropped_posted[port] += lost;
+        model.set_incomplete(port, 1);
+        model.count(port, 9, lost);
+      end
+      state.window_size[port] = size[port];
+    end
+    at = cycle + 6;
+    for (int port = 0; port < PORTS; port++) begin
+      tlp_item probes[$];
+      probes = state.window[port];
+      for (int index = 0; index < 48; index++) begin
+        delivery_item delivery;
+        delivery = new();
+        delivery.seq = (index < probes.size()) ? probes[index].seq : probes[0].seq + 16'(index);
+        delivery.kind = 2'd0;
+        delivery.tc = 3'd6;
+        delivery.id = 16'h0F00 + 16'(port);
+        state.place_delivery(port, at + index, 0, delivery);
+      end
+    end
+    wait_edge(at + 60);
+    reg_write(ADDR_MASK, 32'h0);
+    check_status();
+
+    // window overflow
+    state.phase = "window";
+    at = cycle + 6;
+    for (int port = 0; port < PORTS; port++) begin
+      longint start;
+      tlp_item posted[48];
+      tlp_item lost[2];
+      int fill;
+      fill = size[port] / 2;
+      start = at + port;
+      for (int index = 0; index < size[port]; index++) begin
+        posted[index] = state.make_posted(index % 3, 16'h0E00 + 16'(port), 3'd0, 1'b0, 1'b0);
+        state.place_tlp(port, start + index / 2, index % 2, posted[index]);
+        state.place_delivery(port, start + fill + 30 + index / 2, index % 2, state.delivery_of(posted[index]));
+      end
+      for (int index = 0; index < 2; index++) begin
+        lost[index] = state.make_posted(index, 16'h0E10 + 16'(port), 3'd0, 1'b0, 1'b0);
+        lost[index].lost = 1;
+        state.place_delivery(port, start + 400 + index, 0, state.delivery_of(lost[index]));
+      end
+      state.place_tlp(port, start + fill + 2, 0, lost[0]);
+      state.place_tlp(port, start + fill + 12, 0, state.make_ignored(port));
+      state.place_tlp(port, start + fill + 12, 1, lost[1]);
+
+      // held across the flush
+      early[port] = state.make_posted(0, 16'h0E20, 3'd5, 1'b0, 1'b0);
+      state.place_tlp(port, start + 420, 0, early[port]);
+    end
+    for (int port = 0; port < PORTS; port++)
+      void'(state.inject_class(port, 7, at + 700 + port));
+    wait_edge(at + 60);
+    check_status();
+    wait_edge(at + 410);
+    check_status();
+    wait_edge(at + 740);
+
+    // window overflow in recovery
+    state.phase = "window in recovery";
+    flush_ports(4'hF);
+    at = cycle + 6;
+    for (int port = 0; port < PORTS; port++) begin
+      longint start;
+      tlp_item posted[48];
+      tlp_item lost;
+      int fill;
+      fill = size[port] / 2;
+      start = at + port;
+      for (int index = 0; index < size[port]; index++) begin
+        posted[index] = state.make_posted(index % 3, 16'h0E00 + 16'(port), 3'd0, 1'b0, 1'b0);
+        state.place_tlp(port, start + index / 2, index % 2, posted[index]);
+        state.place_delivery(port, start + fill + 12 + index / 2, index % 2, state.delivery_of(posted[index]));
+      end
+      lost = state.make_posted(1, 16'h0E10 + 16'(port), 3'd0, 1'b0, 1'b0);
+      lost.lost = 1;
+      state.place_tlp(port, start + fill + 2, 0, lost);
+      state.place_delivery(port, start + fill + 6, 0, state.delivery_of(early[port]));
+      state.place_delivery(port, start + 2 * fill + 14, 0, state.delivery_of(lost));
+    end
+    wait_edge(at + 80);
+    wait_recovery_end(4'hF);
+    check_all("window", 8);
+
+    // record queue full at each tail
+    state.phase = "record queue";
+    reg_write(ADDR_LOG_CLEAR, 32'h1);
+    at = cycle + 6;
+    for (int port = 0; port < PORTS; port++) begin
+      longint start;
+      start = at + 2 * port;
+      for (int burst = 0; burst < 4; burst++) begin
+        tlp_item single;
+        for (int beat = 0; beat < 6; beat++) begin
+          for (int slot = 0; slot < 2; slot++) begin
+            tlp_item item;
+            item = state.stray_completion(port);
+            item.intent = 0;
+            item.queued = beat;
+            item.dropped = beat >= 4;
+            state.place_tlp(port, start + beat, slot, item);
+          end
+        end
+        single = state.stray_completion(port);
+        single.intent = 0;
+        state.place_tlp(port, start + 50, 0, single);
+        start += 100;
+      end
+    end
+    wait_edge(at + 420);
+    state.phase = "record queue";
+    check_counters(4'hF);
+    check_status();
+    check_log(1000);
+    reg_write(ADDR_LOG_CLEAR, 32'h1);
+
+    // four bytes a beat in both lanes keep both write ports busy, so requests at
+    // two a cycle fill the allocation queue
+    state.phase = "allocation queue";
+    at = cycle + 6;
+    for (int port = 0; port < PORTS; port++) begin
+      longint start;
+      read_item long_read[2];
+      read_item queued[64];
+      read_item dropped[2];
+      start = at + 3 * port;
+      for (int slot = 0; slot < 2; slot++)
+        long_read[slot] = state.plan_read(port, start, slot, REQ_MRD3, 64, 4'hF, 4'hF);
+      for (int beat = 0; beat < 61; beat++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          read_item read;
+          int length;
+          read = long_read[slot];
+          length = (beat < 60) ? 1 : read.remaining / 4;
+          state.place_tlp(port, start + 20 + beat, slot,
+                          state.make_completion(read, length, read.remaining, read.lower, 3'b000, 1));
+          read.remaining -= 4 * length;
+          read.lower += 7'(4 * length);
+        end
+      end
+
+      // request 10 is left out, so that request 62 lands in the last entry of half 1
+      // and the late copy of its tag is matched there, not in the push register
+      for (int index = 0; index < 67; index++) begin
+        read_item read;
+        int older;
+        if (index == 10 || index == 64 || index == 65)
+          continue;
+        older = (index == 41) ? 4 : (index == 66) ? 62 : -1;
+        if (older >= 0) begin
+          read = state.make_read(REQ_MRD4, {queued[older].tag[9:7] ^ 3'b011, queued[older].tag[6:0]},
+                                 queued[older].requester, 2, 4'hF, 4'h3, state.random32(), 3'd1, 1'b0, 1'b0);
+          read.request.intent = 9;
+          queued[older] = read;
+        end else begin
+          read = state.bg_new_read(port, state.take_index(port));
+          queued[index] = read;
+        end
+        state.place_request(port, start + 23 + index / 2, index % 2, read.request);
+      end
+      for (int index = 0; index < 2; index++) begin
+        dropped[index] = state.bg_new_read(port, state.take_index(port));
+        dropped[index].request.dropped = 1;
+        state.place_request(port, start + 66 + 10 * index, index, dropped[index].request);
+      end
+
+      // completions after the drain
+      begin
+        int placed;
+        placed = 0;
+        foreach (queued[index]) begin
+          if (queued[index] == null)
+            continue;
+          state.place_tlp(port, start + 150 + placed / 2, placed % 2, state.whole_completion(queued[index]));
+          placed++;
+        end
+      end
+
+      // untracked tags
+      state.place_tlp(port, start + 200, 0, state.whole_completion(dropped[0]));
+      begin
+        tlp_item again;
+        dropped[0].remaining = dropped[0].expected_count;
+        dropped[0].lower = dropped[0].expected_lower;
+        again = state.whole_completion(dropped[0]);
+        again.intent = 0;
+        state.place_tlp(port, start + 215, 0, again);
+        dropped[1].remaining = dropped[1].expected_count;
+        dropped[1].lower = dropped[1].expected_lower;
+        again = state.whole_completion(dropped[1]);
+        again.intent = 0;
+        state.place_tlp(port, start + 620, 0, again);
+      end
+    end
+    wait_edge(at + 660);
+    check_all("allocation queue", 8);
+
+    // one lane busy, so the queue grows by one a cycle and drains through the other.
+    // the long read is allocated and written back through the busy lane, and its second
+    // completion comes late enough to read the table rather than a forward
+    state.phase = "allocation queue, one lane";
+    reg_write(ADDR_LOG_CLEAR, 32'h1);
+    at = cycle + 6;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int busy = 0; busy < 2; busy++) begin
+        longint start;
+        read_item long_read;
+        read_item other;
+        read_item waiting[$];
+        start = at + 3 * port + 200 * busy;
+        other = state.plan_read(port, start, 1 - busy, REQ_MRD3, 1, 4'hF, 4'h0);
+        long_read = state.plan_read(port, start, busy, REQ_MRD3, 16, 4'hF, 4'hF);
+        waiting.push_back(other);
+        for (int fragment = 0; fragment < 16; fragment++) begin
+          longint fragment_edge;
+          fragment_edge = (fragment == 0) ? start + 20 : start + 25 + fragment;
+          if (busy == 1)
+            state.place_tlp(port, fragment_edge, 0, state.make_ignored(fragment % 9));
+          state.place_tlp(port, fragment_edge, busy,
+                          state.make_completion(long_read, 1, long_read.remaining, long_read.lower, 3'b000, 1));
+          long_read.remaining -= 4;
+          long_read.lower += 7'd4;
+        end
+        for (int index = 0; index < 20; index++) begin
+          read_item read;
+          read = state.bg_new_read(port, state.take_index(port));
+          state.place_request(port, start + 27 + index / 2, index % 2, read.request);
+          waiting.push_back(read);
+        end
+        begin
+          read_item read;
+          read = state.bg_new_read(port, state.take_index(port));
+          state.place_request(port, start + 38, 1, read.request);
+          waiting.push_back(read);
+        end
+        foreach (waiting[index])
+          state.place_tlp(port, start + 60 + index / 2, index % 2, state.whole_completion(waiting[index]));
+      end
+    end
+    wait_edge(at + 300);
+    check_all("allocation queue, one lane", 8);
+  endtask
+
   // run
 
   initial begin
@@ -2749,6 +3287,8 @@ module privet_tlc_tb;
       "reset_csr": test_reset_csr();
       "reset_read": test_reset_read();
       "flush": test_flush();
+      "timeout": test_timeout();
+      "overflow": test_overflow();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
