@@ -7,15 +7,33 @@ extract_to_timer [file join $build_dir 5_route.spef]
 report_stage 5_route_extracted
 
 # cells before the edits
+# Every placed cell is locked around the legalization, so that only new
+# and resized cells move. Unlocked, the legalizer shifted the neighbours of
+# 53 hold buffers, and rerouting their 2,394 nets left 2.3 million
+# violations after the first pass.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 
 global_route -start_incremental
 source [file join $block_dir eco.tcl]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement
 
 # Every net on a new, resized or moved cell loses its wires, because the
