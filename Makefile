@@ -19,6 +19,10 @@ SDC_privet_tlc ?= constraints/privet_tlc.func.sdc
 # placed partition's clock pin carries the load of every flop inside, and the
 # top's tree then chained some 300 delay buffers to match it.
 ABSTRACT_FROM ?= 3_cts
+# The final stage takes the ECO's database. The ECO's incremental detailed
+# route reported over a million violations in this OpenROAD on the routed
+# partition, so a level whose routed slack is clean enough can skip it.
+FINAL_FROM ?= 5_eco
 
 .PHONY: all tech floorplan pdn place cts groute route eco final abstract views model clean-block FORCE
 all: final
@@ -99,12 +103,12 @@ build/$(1)/5_eco.hash: build/$(1)/5_route.odb $$(COMMON_$(1)) flow/stages/eco.tc
 build/$(1)/5_eco.odb: build/$(1)/5_eco.hash
 	$$(call openroad,$(1),5_eco,eco)
 
-build/$(1)/6_final.hash: build/$(1)/5_eco.odb $$(COMMON_$(1)) flow/stages/final.tcl \
+build/$(1)/6_final.hash: build/$(1)/$$(FINAL_FROM).odb $$(COMMON_$(1)) flow/stages/final.tcl \
     flow/stages/gds.py $$(foreach partition,$$(PARTITIONS_$(1)),build/$$(partition)/6_final.gds) FORCE
-	$$(call stamp,$$^,$$(SETTINGS_$(1)))
+	$$(call stamp,$$^,$$(SETTINGS_$(1)) $$(FINAL_FROM))
 build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.spef \
     build/$(1)/6_final.sdc &: build/$(1)/6_final.hash
-	$$(call openroad,$(1),6_final,final)
+	$$(call openroad,$(1),6_final,final,FINAL_FROM=$$(FINAL_FROM))
 
 # One corner a session, so that each view carries its own corner's delays.
 build/$(1)/abstract.hash: build/$(1)/$$(ABSTRACT_FROM).odb $$(COMMON_$(1)) \

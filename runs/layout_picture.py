@@ -1,3 +1,5 @@
+import re
+
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -11,7 +13,8 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 view.clear_layers()
 for key, value in (("background-color", "#ffffff"), ("text-visible", "false"),
-                   ("inst-visible", "false"), ("grid-visible", "false")):
+                   ("inst-visible", "false"), ("grid-visible", "false"),
+                   ("cell-box-visible", "false")):
     view.set_config(key, value)
 
 # cell outlines first, then the named layers in the given colours
@@ -31,5 +34,13 @@ for entry in layers.split(","):
         properties.set_lower_hier_level(1, False)
     view.insert_layer(view.end_layers(), properties)
 
-view.zoom_fit()
-view.save_image(png_file, int(width), int(height))
+# the die, since cell labels can reach beyond it
+with open(def_file) as text:
+    header = text.read(200000)
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", header).group(1))
+corners = [float(value) / units for value in re.search(
+    r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", header).groups()]
+box = pya.DBox(*corners)
+scale = min(int(width) / box.width(), int(height) / box.height())
+view.zoom_box(box)
+view.save_image(png_file, int(box.width() * scale), int(box.height() * scale))

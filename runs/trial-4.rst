@@ -47,3 +47,19 @@ The hold buffers fell by more than half when the hold margin went from 15 to 6 p
      -49.18 CRPR
     --------------
     -106.56 hold skew
+
+Routing of ``tlc_port``
+-----------------------
+
+Detailed routing took 1 hour 49 minutes on 8 threads and 23 GB, and ended with no violation after the sixth pass (24,566 after the first). It laid 530 mm of wire on M2 to M6 and 800,490 vias. With the extracted parasitics read back, the routed partition had +11.0 ps of setup slack and -0.2 ps of hold slack at the worst endpoint.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 13:05:18, elapsed time = 01:49:31, memory = 23482.66 (MB)
+    worst slack max 11.0
+    worst slack min -0.2
+
+The first ECO pass failed. It inserted 53 hold buffers, and the legalizer moved their neighbours, so the wires of 2,394 nets were removed and detailed routing reported 2.3 million violations in its first pass, at 31 GB. It was stopped. The ECO stage now locks every placed cell around legalization, so that only new and resized cells move. The second pass touched 715 nets and still reported 1.1 million violations at 40% of the first detailed-routing pass, so it was stopped too, and the final stage took the routed database directly (``FINAL_FROM=5_route``). The hold miss of 0.2 ps on one endpoint therefore stands in the final layout. Why the incremental detailed route sees the routed design as in violation was not found in this run.
+
+The placement of the partition that these routes rest on was made before two flow files changed: ``flow/scan/stitch.tcl`` (which now leaves the top's partitions in their RTL order, with no change for a level without partitions) and ``flow/synth/synth.tcl`` (which keeps marked register copies apart). The partition's netlist from the new synthesis script was compared with the one placed and is identical. The later stages were run with make's ``-o`` on the partition's completed stages, so that they were not redone for these changes. A clean ``make signoff`` redoes them.

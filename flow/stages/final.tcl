@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. lib flow.tcl]
 
 set ::clock_tree_built 1
-read_stage 5_eco
+read_stage $::env(FINAL_FROM)
 
 filler_placement $filler_cells
 global_connect
