@@ -59,7 +59,7 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - 11,812 (51%)
    * - trial-3
      - ``tlc_port``
-     - this commit
+     - b180234
      - placement
      - -201.6
      - -10.5
@@ -69,7 +69,7 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - 56.5% of 88.9 x 237.0 um
    * - trial-3
      - ``tlc_port``
-     - this commit
+     - b180234
      - clock tree
      - -71.8
      - -1.2
@@ -79,7 +79,7 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - 64%
    * - trial-3
      - ``privet_tlc``
-     - this commit
+     - b180234
      - placement
      - -228.1
      - -13.3
@@ -87,8 +87,70 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - not routed
      - not routed
      - 78.2% of 433.3 x 270.6 um, partitions included
+   * - trial-4
+     - ``tlc_port``
+     - f650e2e
+     - placement
+     - +12.3
+     - 0
+     - -0.5
+     - not routed
+     - not routed
+     - 10,954 (56%) of 88.992 x 221.4 um
+   * - trial-4
+     - ``tlc_port``
+     - f650e2e
+     - clock tree
+     - +31.2
+     - 0
+     - +3.9
+     - not routed
+     - not routed
+     - 12,106 (62%)
+   * - trial-4
+     - ``tlc_port``
+     - f650e2e
+     - global route
+     - +22.7
+     - 0
+     - +5.7
+     - none
+     - not routed
+     - 12,192 (62%)
+   * - trial-4
+     - ``tlc_port``
+     - 64e3faa
+     - detailed route, extracted
+     - +11.0
+     - 0
+     - -0.2
+     - none
+     - 0 (router)
+     - 12,192 (62%)
+   * - trial-4
+     - ``privet_tlc``
+     - 64e3faa
+     - placement
+     - -37.2
+     - -0.05
+     - -14.8
+     - not routed
+     - not routed
+     - 85,499 (78%), partitions included
+   * - trial-4
+     - ``privet_tlc``
+     - 64e3faa
+     - clock tree, partition views from its tree
+     - -154.8
+     - -1.4
+     - -107.3
+     - not routed
+     - not routed
+     - 86,244 (79%)
 
 Records
 -------
 
 ``trial-1.rst`` covers the first placement of both levels and the allocation-queue fix that trial-2 measured. Trial-3 re-derived both outlines from the netlist after that fix (partition 88.992 x 237.0 um at 54.1% starting utilization, die 433.296 x 270.6 um). Its open items: the top's worst path runs from the bridge in the west strip to the registers in the east column, about 370 um in one cycle; the partition's gated flops arrive 80 to 100 ps after ungated ones and hold misses remain after the tree; the top's tree stage stops on hold repair (RSZ-0060); the partition's global route did not converge within 35 minutes and was stopped.
+
+``trial-4.rst`` covers the RTL fixes that met placed timing at both levels, ``PW_WINDOW`` = 16, the partition's routing and the first whole sign-off run of the partition, and the top's clock structure.

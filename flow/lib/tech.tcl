@@ -58,7 +58,14 @@ set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_ports {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# both flavours, since the filler placer fills beside SLVT cells only with
+# SLVT fillers
+set filler_cells {}
+foreach flavour {L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${name}_ASAP7_75t_$flavour
+  }
+}
 
 proc make_tech_tracks {} {
   source [file join $::platform_dir openRoad make_tracks.tcl]
