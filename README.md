@@ -12,7 +12,7 @@ Figures come from the runs named in the last column; `runs/runs.rst` has the run
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup met at every corner and mode of the whole sign-off run; hold missed by 0.19 ps at 2 of 27,956 endpoints | trial-4, `signoff run signoff/tlc_port.toml` on 0ac3b40 |
+| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup met at every corner and mode of the whole sign-off run; hold missed by 0.19 ps at 2 of 27,956 endpoints | trial-4, `signoff run signoff/tlc_port.toml --record` on 384571f |
 | core clock, top | 1.0 GHz | -37.2 ps placed; -154.8 ps setup and -107.3 ps hold after the tree, on the partition's views from its tree | trial-4 |
 | partition placed worst setup slack (SS, scan, clock gates, 5% OCV, 30 ps uncertainty) | -50 ps or better | +12.3 ps placed, +31.2 ps after the tree, +11.0 ps routed and extracted | trial-4 |
 | top placed worst setup slack | -50 ps or better | -37.2 ps | trial-4 |
@@ -60,7 +60,7 @@ Other targets:
 | `make place BLOCK=tlc_port` | floorplan, power grid, scan insertion and placement |
 | `make cts`, `make groute` | clock tree and global route, each saved as a database in `build/BLOCK/` |
 | `make abstract BLOCK=tlc_port` | the partition's LEF and Liberty views for the top |
-| `make route`, `make eco`, `make final` | detailed routing, the ECO pass on the extracted layout, then fill, SPEF, netlist and GDS |
+| `make route`, `make eco`, `make final` | detailed routing, the ECO pass on the extracted layout, then fill, SPEF, netlist and GDS; `FINAL_FROM=5_route` takes the routed database past the ECO, as trial-4 did |
 | `make abstract BLOCK=tlc_port ABSTRACT_FROM=6_final` | the routed partition's views, one corner a session |
 | `make model` | the Murphi models of the completion and ordering protocols (outside CI) |
 | `make check-vt`, `make stage-margins`, `make flat-timing`, `make rc-correlation` | the project's checks on routed levels: Vt mix, each stage's setup margin against what its worst 1% of endpoints lose by the final extraction, timing of both levels' netlists and parasitics in one timer, and the pre-route RC against extraction |
