@@ -19,10 +19,11 @@ SDC_privet_tlc ?= constraints/privet_tlc.func.sdc
 # placed partition's clock pin carries the load of every flop inside, and the
 # top's tree then chained some 300 delay buffers to match it.
 ABSTRACT_FROM ?= 3_cts
-# The final stage takes the ECO's database. The ECO's incremental detailed
-# route reported over a million violations in this OpenROAD on the routed
-# partition, so a level whose routed slack is clean enough can skip it.
-FINAL_FROM ?= 5_eco
+# The final stage takes the routed database for now. The ECO stage's
+# incremental detailed route reported over a million violations on the
+# routed partition, twice, so it is run by hand (make eco, then
+# FINAL_FROM=5_eco) until that is understood.
+FINAL_FROM ?= 5_route
 
 .PHONY: all tech floorplan pdn place cts groute route eco final abstract views model clean-block FORCE
 all: final

@@ -60,7 +60,7 @@ Other targets:
 | `make place BLOCK=tlc_port` | floorplan, power grid, scan insertion and placement |
 | `make cts`, `make groute` | clock tree and global route, each saved as a database in `build/BLOCK/` |
 | `make abstract BLOCK=tlc_port` | the partition's LEF and Liberty views for the top |
-| `make route`, `make eco`, `make final` | detailed routing, the ECO pass on the extracted layout, then fill, SPEF, netlist and GDS; `FINAL_FROM=5_route` takes the routed database past the ECO, as trial-4 did |
+| `make route`, `make eco`, `make final` | detailed routing, the ECO pass on the extracted layout, then fill, SPEF, netlist and GDS; the final stage takes the routed database unless `FINAL_FROM=5_eco` is given, since the ECO's incremental route failed in trial-4 |
 | `make abstract BLOCK=tlc_port ABSTRACT_FROM=6_final` | the routed partition's views, one corner a session |
 | `make model` | the Murphi models of the completion and ordering protocols (outside CI) |
 | `make check-vt`, `make stage-margins`, `make flat-timing`, `make rc-correlation` | the project's checks on routed levels: Vt mix, each stage's setup margin against what its worst 1% of endpoints lose by the final extraction, timing of both levels' netlists and parasitics in one timer, and the pre-route RC against extraction |
