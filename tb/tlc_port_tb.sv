@@ -123,6 +123,30 @@ module tlc_port_tb;
     int error;
   } planned_t;
 
+  // Inputs are driven from module scope. Verilator re-evaluates the gates
+  // that read a pin written from a class method only at the next clock edge,
+  // after the flops have sampled them.
+  event apply_inputs;
+
+  always @(apply_inputs) begin
+    rx_valid = inputs.rx_valid;
+    rx_data = inputs.rx_data;
+    rx_sop = inputs.rx_sop;
+    rx_sop_dw = inputs.rx_sop_dw;
+    rx_seq = inputs.rx_seq;
+    req_valid = inputs.req_valid;
+    req_hdr = inputs.req_hdr;
+    dlv_valid = inputs.dlv_valid;
+    dlv_seq = inputs.dlv_seq;
+    dlv_kind = inputs.dlv_kind;
+    dlv_tc = inputs.dlv_tc;
+    dlv_ro = inputs.dlv_ro;
+    dlv_ido = inputs.dlv_ido;
+    dlv_id = inputs.dlv_id;
+    dlv_discard = inputs.dlv_discard;
+    cfg_flush = inputs.flush;
+  end
+
   // clock
   initial begin
     period_ns = 1.0;
@@ -386,22 +410,7 @@ module tlc_port_tb;
           delivery_t delivery = deliveries.pop_front();
           put_dlv(slot, delivery.seq, delivery.kind, delivery.tc, delivery.ro, delivery.ido, delivery.id, delivery.discard);
         end
-      rx_valid = inputs.rx_valid;
-      rx_data = inputs.rx_data;
-      rx_sop = inputs.rx_sop;
-      rx_sop_dw = inputs.rx_sop_dw;
-      rx_seq = inputs.rx_seq;
-      req_valid = inputs.req_valid;
-      req_hdr = inputs.req_hdr;
-      dlv_valid = inputs.dlv_valid;
-      dlv_seq = inputs.dlv_seq;
-      dlv_kind = inputs.dlv_kind;
-      dlv_tc = inputs.dlv_tc;
-      dlv_ro = inputs.dlv_ro;
-      dlv_ido = inputs.dlv_ido;
-      dlv_id = inputs.dlv_id;
-      dlv_discard = inputs.dlv_discard;
-      cfg_flush = inputs.flush;
+      -> apply_inputs;
       if (checking && !rst && now() >= 1) begin
         if (model.history.size() != now())
           fail($sformatf("bench: stamp %0d pushed as %0d", now(), model.history.size()));
