@@ -7,6 +7,7 @@ tlc_port,excepted_endpoints,0
 tlc_port,exceptions,2
 tlc_port,hold_slack_ns,-0.000186
 tlc_port,period_ns,1
+tlc_port,power_mw,45.2321
 tlc_port,setup_slack_ns,0.010969
 tlc_port,synth_cells,57974
 tlc_port,timed_endpoints,56112
