@@ -137,6 +137,11 @@ clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf BUFx12f_ASAP7_75t_L 
   -sink_clustering_enable -apply_ndr root_only
 repair_clock_nets
 
+# The tree builder leaves buffers over the partitions and the SRAMs, and
+# legalizing them only after timing repair stretched a gated leaf wire to
+# 130 ps and 400 ps of slew at FF, which the repair had not seen.
+detailed_placement
+
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -338,3 +343,6 @@ foreach pair $sram_gates {
     $sram_name [$best getName] [get_property $sram_clock arrival_max_rise] [expr {$target + 30.0}]]
 }
 odb::dbNet_destroy $sram_waiting
+
+# trunk, taps and delay cells, legal before timing repair
+detailed_placement
