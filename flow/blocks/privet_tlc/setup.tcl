@@ -41,14 +41,28 @@ set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # between that stage's estimate and the extracted layout.
 set setup_margin {place 20 cts 40 groute 20 route 10}
 set hold_margin 6
-# The top's shift paths cross between gated groups whose arrivals spread by
-# up to 300 ps, and their hold repair ran past the default cap of a fifth of
-# the instance count, so the top's repair may add twice that.
+# Hold is repaired at the clock tree, and not at global route. There, with
+# the router's incremental updates, the repair of 2,471 endpoints legalized
+# twelve times in 25 minutes and was stopped. Without them, on parasitics
+# from the global routes, the repair of 786 endpoints had not finished its
+# first pass on one thread after 5 minutes. A 40 ps margin at the tree, to
+# cover the 37 ps that the partitions' inputs lose on those parasitics, took
+# 7,547 buffers and cost 185 ps of setup, so the margin there is 10 ps and
+# the rest is left to the routed layout.
+set hold_margin_cts 10
 proc repair_hold {} {
+  switch [file tail [info script]] {
+    cts.tcl {set margin $::hold_margin_cts}
+    groute.tcl {
+      puts "hold: not repaired at global route"
+      return
+    }
+    default {set margin $::hold_margin}
+  }
   set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
   unset_dont_use $delay_cells
   with_scan_enables_free {
-    repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations -max_buffer_percent 40
+    repair_timing -hold -hold_margin $margin -allow_setup_violations -max_buffer_percent 40
   }
   set_dont_use $delay_cells
 }
