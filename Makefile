@@ -19,11 +19,16 @@ SDC_privet_tlc ?= constraints/privet_tlc.func.sdc
 # placed partition's clock pin carries the load of every flop inside, and the
 # top's tree then chained some 300 delay buffers to match it.
 ABSTRACT_FROM ?= 3_cts
-# The final stage takes the routed database for now. The ECO stage's
-# incremental detailed route reported over a million violations on the
-# routed partition, twice, so it is run by hand (make eco, then
-# FINAL_FROM=5_eco) until that is understood.
-FINAL_FROM ?= 5_route
+# The final stage takes the partition from the ECO stage, which repairs the
+# routed and extracted layout and routes it again, and the top from its
+# detailed route until its ECO has run. FINAL_FROM on the command line
+# overrides both.
+FINAL_FROM_tlc_port := 5_eco
+FINAL_FROM_privet_tlc := 5_route
+ifdef FINAL_FROM
+FINAL_FROM_tlc_port := $(FINAL_FROM)
+FINAL_FROM_privet_tlc := $(FINAL_FROM)
+endif
 
 .PHONY: all tech floorplan pdn place cts groute route eco final abstract views model clean-block FORCE
 all: final
@@ -104,12 +109,12 @@ build/$(1)/5_eco.hash: build/$(1)/5_route.odb $$(COMMON_$(1)) flow/stages/eco.tc
 build/$(1)/5_eco.odb: build/$(1)/5_eco.hash
 	$$(call openroad,$(1),5_eco,eco)
 
-build/$(1)/6_final.hash: build/$(1)/$$(FINAL_FROM).odb $$(COMMON_$(1)) flow/stages/final.tcl \
+build/$(1)/6_final.hash: build/$(1)/$$(FINAL_FROM_$(1)).odb $$(COMMON_$(1)) flow/stages/final.tcl \
     flow/stages/gds.py $$(foreach partition,$$(PARTITIONS_$(1)),build/$$(partition)/6_final.gds) FORCE
-	$$(call stamp,$$^,$$(SETTINGS_$(1)) $$(FINAL_FROM))
+	$$(call stamp,$$^,$$(SETTINGS_$(1)) $$(FINAL_FROM_$(1)))
 build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.spef \
     build/$(1)/6_final.sdc &: build/$(1)/6_final.hash
-	$$(call openroad,$(1),6_final,final,FINAL_FROM=$$(FINAL_FROM))
+	$$(call openroad,$(1),6_final,final,FINAL_FROM=$$(FINAL_FROM_$(1)))
 
 # One corner a session, so that each view carries its own corner's delays.
 build/$(1)/abstract.hash: build/$(1)/$$(ABSTRACT_FROM).odb $$(COMMON_$(1)) \

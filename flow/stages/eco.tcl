@@ -36,81 +36,22 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# Every net on a new, resized or moved cell loses its wires, because the
-# router keeps a routed net as it is even where a pin under it has changed.
-# So do the nets of the cells beside them in their row and the rows above
-# and below: the router found no access point on a neighbour's routed pin
-# (DRT-1231) until that pin's net was cleared too.
-set changed {}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend changed $inst
-  }
-}
-set reach [dbu 1.0]
-set touched {}
-proc clear_nets {inst} {
-  upvar touched touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach inst $changed {
-  clear_nets $inst
-  set box [$inst getBBox]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach entry [dict get $rows $y] {
-      lassign $entry x_min x_max neighbour
-      if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
-        clear_nets $neighbour
-      }
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Every signal net loses its wires, and keeps its guides. Rerouting only the
+# nets on edited cells and their neighbours left the router without an
+# access point on an untouched routed pin (DRT-1231), and once that net was
+# cleared too, with 903,250 violations a third of the way through its first
+# pass. A fresh session's pin access does not match the existing wires.
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
 
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_eco_congestion.rpt]
-# A pin that still has no access point has its net cleared, and the route
-# is run again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc [file join $report_dir 5_eco_drc.rpt]} message]} {
-    break
-  }
-  if {$attempt >= 6 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name]} {
-    error $message
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name for the pin without access point"
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  puts "eco: no access point on $inst_name/$pin_name, clearing [$net getName] and routing again"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+detailed_route -output_drc [file join $report_dir 5_eco_drc.rpt]
 
 extract_to_timer [file join $build_dir 5_eco.spef]
 report_stage 5_eco
