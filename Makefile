@@ -19,11 +19,13 @@ SDC_privet_tlc ?= constraints/privet_tlc.func.sdc
 # placed partition's clock pin carries the load of every flop inside, and the
 # top's tree then chained some 300 delay buffers to match it.
 ABSTRACT_FROM ?= 3_cts
-# The final stage takes the partition from the ECO stage, which repairs the
-# routed and extracted layout and routes it again, and the top from its
-# detailed route until its ECO has run. FINAL_FROM on the command line
-# overrides both.
-FINAL_FROM_tlc_port := 5_eco
+# The final stage takes each level from its detailed route. The ECO stage's
+# layout of the partition routed with no violation in the router's own
+# check, but sign-off found 11,723 V1 enclosure and 8,567 corner-spacing
+# errors and 16 shapes missing from its GDS, so it is run by hand
+# (make eco, then FINAL_FROM=5_eco) until that is understood. FINAL_FROM on
+# the command line overrides both levels.
+FINAL_FROM_tlc_port := 5_route
 FINAL_FROM_privet_tlc := 5_route
 ifdef FINAL_FROM
 FINAL_FROM_tlc_port := $(FINAL_FROM)

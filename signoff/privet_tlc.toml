@@ -151,8 +151,8 @@ reason = "acknowledge level, clk to csr_clk, through u_sync_acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_reset$*"]
-reason = "core reset level, clk to csr_clk, through u_sync_core_reset, so that an access waits while the core is in reset"
+from = ["log_reset$*"]
+reason = "core reset level, clk to csr_clk, through u_sync_core_reset, so that an access waits while the core is in reset; synthesis merges the core_reset register into its kept copy log_reset, which then drives the synchronizer"
 
 [[crossing]]
 scheme = "qualified"
