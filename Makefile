@@ -170,6 +170,22 @@ check-floorplan-bad: build/tlc_port/2_place.odb
 	grep -q '^FAIL  sram .*pins facing' $(TURNED)/check.log || { tail $(TURNED)/check.log; exit 1; }
 	grep '^FAIL  sram' $(TURNED)/check.log
 
+# scan shift simulation of the placed partition, and its failure on a chain
+# with one stage bypassed
+SKIPPED := build/tests/scan_chain_skipped_stage
+.PHONY: scan-shift-placed scan-shift-bad
+scan-shift-placed: build/tlc_port/2_place.odb
+	SCAN_SIM_DIR=build/tlc_port/scan_sim_placed scripts/scan_shift_sim tlc_port $< build/tlc_port/reports/scan_chains.txt
+scan-shift-bad: build/tlc_port/2_place.odb
+	mkdir -p $(SKIPPED)
+	SOURCE_DB=$< TARGET_DB=$(SKIPPED)/2_place.odb $(OPENROAD) -no_init -no_splash -exit \
+	  tests/cases/scan_chain_skipped_stage/generate.tcl > $(SKIPPED)/generate.log
+	if SCAN_SIM_DIR=$(SKIPPED)/scan_sim scripts/scan_shift_sim tlc_port $(SKIPPED)/2_place.odb \
+	    build/tlc_port/reports/scan_chains.txt > $(SKIPPED)/check.log 2>&1; then \
+	  echo "scan_shift_sim passed a chain with a stage bypassed"; exit 1; fi
+	grep -q 'SCAN SHIFT FAIL' $(SKIPPED)/check.log || { tail $(SKIPPED)/check.log; exit 1; }
+	grep ' wrong$$' $(SKIPPED)/check.log | grep -v ' 0 wrong$$'
+
 # four-state simulation from reset, and its failure on an unknown request valid
 .PHONY: four-state four-state-bad
 four-state:
@@ -178,20 +194,34 @@ four-state-bad:
 	scripts/four_state_sim --bad-input --out build/four_state_bad
 
 # Sign-off rebuilds both levels to GDS, the top on the routed partition's
-# views, then runs the command on each level and the floorplan check.
-.PHONY: signoff
+# views, then runs the project's checks and the command on each level. Each
+# check runs even when one before it fails (make -k), and make signoff fails
+# if any did. SIGNOFF_FLAGS passes options to the command, e.g.
+# "--record -j 12".
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := scan-shift-tlc_port scan-shift-privet_tlc four-state check-vt-tlc_port \
+  check-vt-privet_tlc rc-correlation stage-margins-tlc_port stage-margins-privet_tlc flat-timing \
+  signoff-run-tlc_port signoff-run-privet_tlc
+.PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
 	$(MAKE) final check-floorplan BLOCK=tlc_port ABSTRACT_FROM=6_final
 	$(MAKE) final check-floorplan BLOCK=privet_tlc ABSTRACT_FROM=6_final
-	scripts/four_state_sim --out build/four_state
-	$(MAKE) check-vt BLOCK=tlc_port
-	$(MAKE) check-vt BLOCK=privet_tlc
-	$(MAKE) rc-correlation
-	$(MAKE) stage-margins BLOCK=tlc_port
-	$(MAKE) stage-margins BLOCK=privet_tlc
-	$(MAKE) flat-timing
-	signoff run signoff/tlc_port.toml
-	signoff run signoff/privet_tlc.toml
+	$(MAKE) -k $(SIGNOFF_STEPS)
+
+scan-shift-tlc_port:
+	scripts/scan_shift_sim tlc_port build/tlc_port/6_final.odb build/tlc_port/reports/scan_chains.txt
+scan-shift-privet_tlc:
+	scripts/scan_shift_sim privet_tlc build/privet_tlc/6_final.odb build/privet_tlc/reports/scan_chains.txt \
+	  build/tlc_port/6_final.odb build/tlc_port/reports/scan_chains.txt
+define signoff_steps
+check-vt-$(1):
+	$$(MAKE) check-vt BLOCK=$(1)
+stage-margins-$(1):
+	$$(MAKE) stage-margins BLOCK=$(1)
+signoff-run-$(1):
+	signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS)
+endef
+$(foreach block,$(BLOCKS),$(eval $(call signoff_steps,$(block))))
 
 # layout picture for the README, from a stage database
 PICTURE_STAGE ?= 2_place

@@ -13,7 +13,8 @@ global_route -critical_nets_percentage 0 -congestion_report_file [file join $rep
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design
+# the same margins as at placement, on the global routes' parasitics
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin [dict get $setup_margin groute] {*}$setup_repair
 repair_hold
 detailed_placement

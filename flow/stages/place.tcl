@@ -20,7 +20,11 @@ source [file join $root flow scan stitch.tcl]
 stitch_scan_chains [file join $report_dir scan_chains.txt]
 
 estimate_parasitics -placement
-with_scan_enables_free {repair_design}
+# Legalization and routing add to the slew that repair sees here: the routed
+# partition of trial-4 had 54 pins up to 359.5 ps against the 320 ps limit at
+# sign-off, and the placed one pins at 329 ps after legalization. Repair
+# therefore aims 15% under the slew limits and 10% under the load limits.
+with_scan_enables_free {repair_design -slew_margin 15 -cap_margin 10}
 repair_timing -setup -setup_margin [dict get $setup_margin place] {*}$setup_repair
 
 detailed_placement

@@ -35,7 +35,10 @@ set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
 # Setup margin (ps) for each stage, to cover what the worst endpoints lose
 # between that stage's estimate and the extracted layout.
 set setup_margin {place 20 cts 40 groute 20 route 10}
-set hold_margin 6
+# Hold margin (ps) at the tree and global route. With 6 ps, the routed
+# partition of trial-4 missed hold by 0.19 ps at sign-off, and the top's
+# flat timing can read a block's hold a few ps worse than the block alone.
+set hold_margin 10
 # Setup repair covers every failing endpoint. On the first netlist, 800 ps
 # short, one pass over 3,600 failing endpoints took over an hour. Since the
 # late paths were mended in the RTL, a placement's repair takes under a minute.
