@@ -194,13 +194,15 @@ four-state-bad:
 	scripts/four_state_sim --bad-input --out build/four_state_bad
 
 # Sign-off rebuilds both levels to GDS, the top on the routed partition's
-# views, then runs the project's checks and the command on each level. Each
-# check runs even when one before it fails (make -k), and make signoff fails
+# views, then runs the project's checks, each routed-level check once more on
+# its bad input (where it must fail), and the command on each level. Each
+# step runs even when one before it fails (make -k), and make signoff fails
 # if any did. SIGNOFF_FLAGS passes options to the command, e.g.
 # "--record -j 12".
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := scan-shift-tlc_port scan-shift-privet_tlc four-state check-vt-tlc_port \
   check-vt-privet_tlc rc-correlation stage-margins-tlc_port stage-margins-privet_tlc flat-timing \
+  check-vt-bad stage-margins-bad rc-correlation-bad flat-timing-bad \
   signoff-run-tlc_port signoff-run-privet_tlc
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
