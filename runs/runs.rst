@@ -148,9 +148,52 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - not routed
      - 86,244 (79%)
 
+   * - trial-5
+     - ``privet_tlc``
+     - 397d5e9
+     - placement, routed partition's views
+     - -34.2
+     - -0.04
+     - -16.0
+     - not routed
+     - not routed
+     - 85,501 (78%)
+   * - trial-5
+     - ``privet_tlc``
+     - 397d5e9
+     - clock tree, one tree a region
+     - -17.6
+     - -0.02
+     - +7.1
+     - not routed
+     - not routed
+     - 86,000 (78%)
+   * - trial-5
+     - ``privet_tlc``
+     - 397d5e9
+     - global route, no hold repair
+     - -6.4
+     - -0.01
+     - -45.5
+     - none
+     - not routed
+     - 86,022 (78%)
+   * - trial-5
+     - ``privet_tlc``
+     - 397d5e9
+     - detailed route, extracted
+     - -83.8
+     - -0.77
+     - -128.0
+     - none
+     - 0 (router)
+     - 86,022 (78%)
+
 Records
 -------
 
 ``trial-1.rst`` covers the first placement of both levels and the allocation-queue fix that trial-2 measured. Trial-3 re-derived both outlines from the netlist after that fix (partition 88.992 x 237.0 um at 54.1% starting utilization, die 433.296 x 270.6 um). Its open items: the top's worst path runs from the bridge in the west strip to the registers in the east column, about 370 um in one cycle; the partition's gated flops arrive 80 to 100 ps after ungated ones and hold misses remain after the tree; the top's tree stage stops on hold repair (RSZ-0060); the partition's global route did not converge within 35 minutes and was stopped.
 
 ``trial-4.rst`` covers the RTL fixes that met placed timing at both levels, ``PW_WINDOW`` = 16, the partition's routing and the first whole sign-off run of the partition, and the top's clock structure.
+
+``trial-5.rst`` covers the partition bench's fix that made its gate-level runs pass, the top's clock trees by region, the ECO stage's attempts, and the top's routing and first whole sign-off run.
