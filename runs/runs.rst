@@ -188,6 +188,76 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - none
      - 0 (router)
      - 86,022 (78%)
+   * - trial-6
+     - ``tlc_port``
+     - 8b17edd
+     - placement, slew and load margins
+     - +23.8
+     - 0
+     - -0.5
+     - not routed
+     - not routed
+     - 10,965 (56%)
+   * - trial-6
+     - ``tlc_port``
+     - 8b17edd
+     - clock tree, hold margin 10 ps
+     - +39.7
+     - 0
+     - +8.2
+     - not routed
+     - not routed
+     - 12,376 (63%)
+   * - trial-6
+     - ``tlc_port``
+     - 8b17edd
+     - global route
+     - +23.0
+     - 0
+     - +9.7
+     - none
+     - not routed
+     - 12,406 (63%)
+   * - trial-6
+     - ``tlc_port``
+     - 8b17edd
+     - detailed route, extracted; sign-off
+     - +3.5 (sign-off +3.46)
+     - 0
+     - +3.1 (sign-off +5.25)
+     - none
+     - 0 (router), sign-off drc pass
+     - 12,406 (63%)
+   * - trial-6
+     - ``privet_tlc``
+     - 8b17edd
+     - placement, trial-6 partition's views
+     - -72.1
+     - -0.09
+     - -19.8
+     - not routed
+     - not routed
+     - 85,523 (78%)
+   * - trial-6
+     - ``privet_tlc``
+     - 8b17edd
+     - clock tree
+     - -33.2
+     - -0.03
+     - +9.0
+     - not routed
+     - not routed
+     - 86,043 (78%)
+   * - trial-6
+     - ``privet_tlc``
+     - 8b17edd
+     - global route
+     - -62.1
+     - -0.08
+     - -35.2
+     - none
+     - not routed
+     - 86,073 (78%)
 
 Records
 -------
@@ -197,3 +267,5 @@ Records
 ``trial-4.rst`` covers the RTL fixes that met placed timing at both levels, ``PW_WINDOW`` = 16, the partition's routing and the first whole sign-off run of the partition, and the top's clock structure.
 
 ``trial-5.rst`` covers the partition bench's fix that made its gate-level runs pass, the top's clock trees by region, the ECO stage's attempts, and the top's routing and first whole sign-off run.
+
+``trial-6.rst`` covers the rebuild of both levels from an empty build folder by ``make signoff``, with the repair's slew and load margins and the partition's 10 ps hold margin, the partition's whole sign-off runs, and the project's checks on the routed partition.

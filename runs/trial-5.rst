@@ -1,5 +1,5 @@
 Trial 5: the top's clock structure, the partition's gate-level runs and the top's layout
-=====================================================================================
+========================================================================================
 
 Trial 5 keeps the partition's trial-4 layout and RTL. It changes the partition's testbench, the top's clock structure and hold repair, and the ECO stage, and carries the top to GDS on the routed partition's views.
 

@@ -75,10 +75,12 @@ flat-timing:
 	exit $$status
 
 # The same before routing, on netlists and parasitics estimated from the
-# partition's and the top's placed databases.
+# partition's and the top's databases after their clock trees.
 FLAT_PLACED = $(CHECKS_DIR)/flat_timing_placed
+# Both from their clock trees: a placed top has one unbuffered clock net, whose
+# propagated latency (6 ns at 17 ns of slew) made every figure meaningless.
 FLAT_PARTITION_DB ?= build/tlc_port/3_cts.odb
-FLAT_TOP_DB ?= build/privet_tlc/2_place.odb
+FLAT_TOP_DB ?= build/privet_tlc/3_cts.odb
 placed-netlists:
 	mkdir -p $(FLAT_PLACED)
 	BLOCK=tlc_port THREADS=$(CHECK_THREADS) SDC_FILES="$(SDC_tlc_port)" BUILD_DIR=$(FLAT_PLACED)/tlc_port \
