@@ -519,6 +519,17 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - not routed
      - 86,579 (78%)
 
+   * - trial-9
+     - ``tlc_port``
+     - a9abe89
+     - detailed route
+     - +17.6
+     - 0.00
+     - +4.9
+     - none
+     - 0
+     - 11,832 (60%)
+
 Records
 -------
 
@@ -535,5 +546,7 @@ Records
 ``bench-time.rst`` covers where the top testbench's run time goes, the timeout run's log reads moved alongside its rounds, and why the 40 s that sign-off asks for is not met by the bench alone.
 
 ``trial-8.rst`` covers the 1.6:1 outline at both levels: the partition with its chains stitched by clock gate, through global route, and the top's trials of placement, clock spine and balance, and grid on the partition's tree-stage views.
+
+``trial-9.rst`` covers the partition of the 1.6:1 outline routed with no violation, its sign-off run up to ``ir`` (one slew pin over the limit), and the project's checks on it (stage margins miss at placement and the tree).
 
 ``top-grid.rst`` covers the top grid's derivation on placed tops and the drop estimate before routing.

@@ -10,7 +10,7 @@ Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 ro
 
 The pictures are the partition after detailed routing and fill (trial-6), drawn by `make picture BLOCK=tlc_port PICTURE_STAGE=6_final PICTURE_LAYERS=OUTLINE:b8b8b8,M3:a8c4e8,M4:e8c890,M5:b8d8a0,M6:c8a0d8`, and the top after detailed routing (trial-7), drawn by `make picture BLOCK=privet_tlc PICTURE_STAGE=6_final`. These two are of the first outline. The third is the top of the 1.6:1 outline at global route (trial-8h), drawn by `runs/layout_picture.tcl` on that trial's database.
 
-The design as a whole is **not signed off**. The last whole sign-off runs (trial-7) were made on the first outline, 433.296 x 255.0 um, which is 1.70:1 against the required 1.6:1: there the partition signed off (`SIGNOFF PASS tlc_port: 28 passed`) and the top did not (`SIGNOFF FAIL privet_tlc (not signed off): 22 passed`). The present flow files build the 1.6:1 outline of trial-8: partitions of 85.968 x 229.23 um and a die of 423.52 x 262.83 um (1.61:1), channels with rows, a buffered clock spine at the top balanced to the partitions' own clock arrival, and a new top grid. On that outline the partition has been built through global route and the top through global route in trials on the partition's tree-stage views; neither level has been routed or signed off yet (`runs/trial-8.rst`). The open items are listed in `signoff/pending` and below. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
+The design as a whole is **not signed off**. The last whole sign-off runs (trial-7) were made on the first outline, 433.296 x 255.0 um, which is 1.70:1 against the required 1.6:1: there the partition signed off (`SIGNOFF PASS tlc_port: 28 passed`) and the top did not (`SIGNOFF FAIL privet_tlc (not signed off): 22 passed`). The present flow files build the 1.6:1 outline of trial-8: partitions of 85.968 x 229.23 um and a die of 423.52 x 262.83 um (1.61:1), channels with rows, a buffered clock spine at the top balanced to the partitions' own clock arrival, and a new top grid. On that outline the partition has been routed with no violation (trial-9, `runs/trial-9.rst`): its sign-off run, stopped after `ir`, passed every check that ended but `electrical` (one pin at 325.7 ps against the 320 ps slew limit), with setup +17.6 ps and hold +4.9 ps, and the stage-margin check misses at placement and the tree. The top has been built through global route only, in trials on the partition's tree-stage views (`runs/trial-8.rst`). Neither level is signed off. The open items are listed in `signoff/pending` and below. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
