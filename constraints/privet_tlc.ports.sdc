@@ -1,6 +1,19 @@
 # clocks
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# A partition's view times the hold checks at its inputs with its own clock
+# path at the early derate, where the capture clock of a hold check takes the
+# late one; flat timing of trial-14 read u_port2/rst at -7.8 ps at FF, where
+# the views gave +11.4. The gap is the clock latency at its latest register
+# times (1 - 0.95 / 1.05): 213.6 ps at FF in the views' clock files gives
+# 20.3 ps, so the hold checks at the partitions' inputs take 21 ps more. At
+# SS the gap reaches 31.5 ps (330.9 ps); in trial-14's sign-off at SS no
+# partition input was among the ten worst hold endpoints, the tenth of which
+# kept 40.7 ps.
+set partition_clock_pins [get_pins -quiet u_port*/clk]
+if {[llength $partition_clock_pins] > 0} {
+  set_clock_uncertainty -hold 29 $partition_clock_pins
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

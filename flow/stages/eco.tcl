@@ -15,6 +15,10 @@ source [file join [file dirname [info script]] .. lib flow.tcl]
 # 28,000 minimum-area and corner-spacing errors and five M2 shapes missing
 # from its GDS, as the rerouted ECO layout of trial-5 had.
 set ::clock_tree_built 1
+# free sites each side of a new or resized cell while it is legalized
+if {![info exists eco_padding_sites]} {
+  set eco_padding_sites 2
+}
 set spef [file join $build_dir 5_route.spef]
 if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
   read_stage 5_route
@@ -200,12 +204,26 @@ for {set round 1} {$round <= 3} {incr round} {
 repair_hold
 puts [format "eco: after the edits, setup %.1f ps, hold %.1f ps" [worst setup] [worst hold]]
 
-# legalize the new and resized cells alone
+# legalize the new and resized cells alone, each with two free sites on
+# either side: in trial-14b a delay cell legalized against a log flop left
+# that flop's scan input without an access point, and the router stopped in
+# its third pass (DRT-1231). A Vt twin keeps its footprint, its place and
+# its wires.
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name]} {
+    set old [lindex [dict get $before $name] 0]
+    if {$old eq $master || ([twin $old] ne {} && [get_name [twin $old]] eq $master)} {
+      continue
+    }
   }
+  $inst setPlacementStatus PLACED
+  lappend padded [get_cells $name]
+}
+if {$padded ne {}} {
+  set_placement_padding -instances $padded -left $eco_padding_sites -right $eco_padding_sites
 }
 detailed_placement
 set edited {}
@@ -221,11 +239,20 @@ foreach inst [$block getInsts] {
 check_placement
 
 # Vt twins keep their footprint and pins; every other edited cell's nets are
-# routed again, and so are the signal nets of the cells beside them. In
-# trial-14b the router stopped in its third pass on a scan input beside the
-# new cells that had no access point left (DRT-1231); with the neighbours'
-# nets routed again it stopped on the same pin, so the cause lies in the
-# placement of the new cell beside it, not in the kept wires.
+# routed again, and so are the signal nets of the cells beside them. A block
+# whose setup sets eco_reroute to "signal" has every signal net routed again
+# on its global routes instead, its clock nets keeping their wires. On
+# trial-14's routed top the local reroute stopped three times in the
+# router's third pass with DRT-1231 (no access point) on the same log flop's
+# scan input: first as it was, then with that flop's and its neighbours'
+# nets routed again, then with two free sites padded round each new cell.
+# The router raises the error when none of a pin's access points lies in the
+# window it is working on; the likely cause is a kept wire that reaches the
+# pin where the access points computed anew in the ECO's session do not, so
+# there is no local cure to aim in advance.
+if {![info exists eco_reroute]} {
+  set eco_reroute edited
+}
 proc reroute_net {net} {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
       || [dict exists $::rerouted [$net getName]]} {
@@ -250,35 +277,45 @@ foreach inst $edited {
     reroute_net [$iterm getNet]
   }
 }
-# neighbours: within 1 um in x and one row in y of a moved or new cell
-set reach_x [dbu 1.0]
-set reach_y [dbu 0.27]
-set boxes [lmap inst $moved {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]
-}]
 set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-          reroute_net $net
-        }
-      }
-      break
+if {$eco_reroute eq "signal"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      reroute_net $net
     }
   }
+} elseif {$eco_reroute eq "edited"} {
+  # neighbours: within 1 um in x and one row in y of a moved or new cell
+  set reach_x [dbu 1.0]
+  set reach_y [dbu 0.27]
+  set boxes [lmap inst $moved {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]
+  }]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        incr neighbours
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            reroute_net $net
+          }
+        }
+        break
+      }
+    }
+  }
+} else {
+  error "eco: eco_reroute is $eco_reroute, not edited or signal"
 }
-puts "eco: [llength $edited] cells edited ($resized sized up for slew), [llength $moved] new or moved with $neighbours beside them, [dict size $rerouted] nets routed again"
+puts "eco: [llength $edited] cells edited ($resized sized up for slew), [llength $moved] new or moved with $neighbours beside them, [dict size $rerouted] nets routed again ($eco_reroute)"
 
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_eco_congestion.rpt]
 detailed_route -output_drc [file join $report_dir 5_eco_drc.rpt]

@@ -129,11 +129,13 @@ set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # modelled (below); without the model it read 228.1 ps on the same layout.
 set setup_margin {place 45 cts 40 groute 20 route 10}
 set hold_margin 6
-# The ECO's cell edits (slew sizing and hold delay cells) stopped the
-# router with no access point on a scan input beside the new cells
-# (DRT-1231, trial-14b), so the top's ECO makes only the SLVT swaps, as in
-# trial-14, until that is mended.
-set eco_cell_edits 0
+# The ECO's cell edits (slew sizing and hold delay cells) are routed with
+# every signal net routed again on its global route: routing only the
+# edited cells' nets stopped three times on one scan input with no access
+# point (DRT-1231, trial-14b and the first run of trial-15), see
+# flow/stages/eco.tcl.
+set eco_cell_edits 1
+set eco_reroute signal
 # Hold is repaired at the clock tree with a 10 ps margin and again at
 # global route with 6 ps. A 40 ps margin at the tree, to cover the 37 ps
 # that the partitions' inputs lose on the global routes' parasitics, took
@@ -147,6 +149,168 @@ set hold_margin_cts 10
 # repair keeps 16 ps.
 set hold_margin_groute 16
 
+# Repeaters beside the partitions
+# repair_design and repair_timing set their buffers along straight Steiner
+# trees, and the legalizer moves those that land over a partition into the
+# nearest channel at the same height. No horizontal layer crosses a
+# partition, so a net from such a repeater to a cell in another channel runs
+# up to the north channel (or down to the south strip) and back. In
+# trial-14, u_bridge.result_data[7] ran from the north channel through
+# repeaters halfway down the channels east of ports 1 and 0 and up again to
+# the west strip; the repeaters' inputs reached 367.5 ps of slew at SS,
+# 128 ps more than global route's straight estimate. After each repair, a
+# buffer or inverter between two partitions goes to the north channel or the
+# south strip straight above or below it where that shortens the wires of
+# its nets, measured along the corridors the router can take; the
+# legalization that follows places it.
+proc corridor_distance {a b} {
+  lassign $a xa ya
+  lassign $b xb yb
+  set manhattan [expr {abs($xa - $xb) + abs($ya - $yb)}]
+  lassign $::corridor_band bottom top
+  if {$ya <= $bottom || $ya >= $top || $yb <= $bottom || $yb >= $top
+      || [corridor_column $xa] == [corridor_column $xb]} {
+    return $manhattan
+  }
+  lassign $::corridor_levels south north
+  return [expr {abs($xa - $xb) + min(abs($ya - $north) + abs($yb - $north),
+                                     abs($ya - $south) + abs($yb - $south))}]
+}
+# -1 is the west strip, k the space east of the k-th partition from the west
+proc corridor_column {x} {
+  set column -1
+  foreach edge $::corridor_edges {
+    if {$x >= $edge} {
+      incr column
+    }
+  }
+  return $column
+}
+proc corridor_point {iterm} {
+  set inst [$iterm getInst]
+  set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc corridor_cost {inst point} {
+  set cost 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        set cost [expr {$cost + [corridor_distance $point [corridor_point $other]]}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set cost [expr {$cost + [corridor_distance $point \
+        [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]}]
+    }
+  }
+  return $cost
+}
+proc move_repeaters {} {
+  set block [ord::get_db_block]
+  set edges {}
+  set bottom {}
+  set top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::partitions} {
+      set box [$inst getBBox]
+      lappend edges [$box xMax]
+      set bottom [$box yMin]
+      set top [$box yMax]
+    }
+  }
+  if {$edges eq {}} {
+    return 0
+  }
+  set edges [lsort -integer $edges]
+  set ::corridor_edges $edges
+  set ::corridor_band [list $bottom $top]
+  set ::corridor_levels [list [expr {$bottom - [dbu 3.0]}] [expr {$top + [dbu 1.5]}]]
+  set gain_floor [dbu 10.0]
+  set moved 0
+  set gain 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set moved_now 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![regexp {^(BUF|INV)} [$master getName]] || [$inst isFixed]} {
+        continue
+      }
+      set point [corridor_point [lindex [$inst getITerms] 0]]
+      lassign $point x y
+      set column [corridor_column $x]
+      if {$y <= $bottom || $y >= $top || $column < 0 || $column >= [llength $edges] - 1} {
+        continue
+      }
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {$clock} {
+        continue
+      }
+      set cost [corridor_cost $inst $point]
+      set best {}
+      foreach level $::corridor_levels {
+        set candidate [corridor_cost $inst [list $x $level]]
+        if {$candidate < $cost - $gain_floor && ($best eq {} || $candidate < [lindex $best 1])} {
+          set best [list $level $candidate]
+        }
+      }
+      if {$best ne {}} {
+        lassign [$inst getLocation] lx ly
+        $inst setLocation $lx [expr {[lindex $best 0] - ($y - $ly)}]
+        $inst setPlacementStatus PLACED
+        set gain [expr {$gain + $cost - [lindex $best 1]}]
+        incr moved_now
+      }
+    }
+    incr moved $moved_now
+    if {$moved_now == 0} {
+      break
+    }
+  }
+  puts [format "repeaters: %d moved to the north channel or the south strip, %.1f um of wire saved" \
+    $moved [expr {$gain / double([$block getDbUnitsPerMicron])}]]
+  return $moved
+}
+# After each repair_design, the repeaters are moved and the same repair runs
+# again on the shorter wires (twice at most), so that the stage ends on a
+# repair. In a first try without that repair, the placed top kept 12 pins up
+# to 504 ps over the slew limit.
+set moving_repeaters 0
+proc move_repeaters_to_corridors {command args} {
+  if {$::moving_repeaters} {
+    return
+  }
+  set ::moving_repeaters 1
+  for {set cycle 1} {$cycle <= 2} {incr cycle} {
+    if {[move_repeaters] == 0} {
+      break
+    }
+    # The moved cells' wires are estimated again: the timer kept the
+    # parasitics from before the move, and repair found nothing to do.
+    if {[file tail [info script]] eq "groute.tcl"} {
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      global_route -start_incremental
+    } else {
+      estimate_parasitics -placement
+    }
+    uplevel #0 $command
+  }
+  set ::moving_repeaters 0
+}
+trace add execution repair_design leave move_repeaters_to_corridors
+
 # Slew is repaired again on the global routes of the nets that the first
 # repair at global route made. Its repeaters can stand only in the channels,
 # 90 um apart, and no horizontal layer crosses a partition, so a net between
@@ -156,7 +320,7 @@ set hold_margin_groute 16
 # repairs on those routes, until a round adds no cell (at most three).
 set slew_rounds_running 0
 proc repair_slew_on_routes {args} {
-  if {[file tail [info script]] ne "groute.tcl" || $::slew_rounds_running} {
+  if {[file tail [info script]] ne "groute.tcl" || $::slew_rounds_running || $::moving_repeaters} {
     return
   }
   set ::slew_rounds_running 1
