@@ -162,7 +162,7 @@ Timing
    * - every clock, ``shift``
      - 10.000 ns
    * - uncertainty
-     - 30 ps setup, 8 ps hold
+     - 30 ps setup, 8 ps hold; at the top, 29 ps hold on the partitions' clock pins (below)
    * - on-chip variation
      - 5% early and late on cells and nets, 10% on the typical-only SRAM views
    * - input delay
@@ -173,6 +173,8 @@ Timing
      - LVT, with SLVT at most 32% of cells
 
 The ``rx`` and ``req`` inputs are registered only at the partition's edge. Of the 620 ps left after the 350 ps input delay and the 30 ps uncertainty, 120 ps go to the top's port buffer and strip wire and 500 ps to the partition, so the partition's own input delay on these ports is 470 ps. Registering all 3,252 of these inputs at the top would take most of the 6 um south strip. The ``dlv`` inputs and every north-edge port of the partition are registered on both sides of the boundary.
+
+A partition's timing view gives each hold check at its inputs the partition's own clock path at the early derate, where the capture clock of a hold check takes the late one. The view thus reads hold at those inputs better than flat timing by the partition's clock latency times (1 - 0.95 / 1.05): trial-14 gave +11.4 ps on the views and -7.8 ps flat at ``u_port2/rst`` at FF. The top's constraints add the gap at the partitions' latest register, 213.6 ps at FF in the views' clock files, or 20.3 ps, to the hold uncertainty on the partitions' clock pins, 29 ps in all; on trial-14's layout ``u_port2/rst`` then reads -8.6 ps on the views. At SS the gap reaches 31.5 ps, and no partition input was among the ten worst hold endpoints of trial-14's sign-off at SS, the tenth of which kept 40.7 ps.
 
 The SRAM views are typical only. Their clock-to-output of 218 ps is derated by 10%, to 240 ps, at every corner, and timing figures that rest on them are estimates.
 
@@ -215,6 +217,8 @@ The die is 10.368 + 4 x (85.968 + 4.32) + 52 = 423.52 um wide and 6 + 229.23 + 2
      - 1.61:1, long side south
 
 The die height is the south strip, a partition and the north channel. The keep-out keeps the plan's share of the die at the east column's width. The channels keep their rows under soft placement blockages, so global placement leaves them to the wires while clock and repair buffers can stand in them. The south strip has a partial blockage of 30% during global placement, so that it holds the port buffers and their delay cells and no other unit's cells, which would otherwise take it as the short way between the east column and the west strip. Global placement at a density of 0.65 then puts the log in the east column and the registers and counters in the north channel, beside the event registers that feed them, and the bridge in the west strip. Two groups of registers are placed by the floorplan and stay there. The log's control registers (its copy of the core reset, pointers, counts and the register port's request, 117 in all) stand above the log's SRAMs, because placed freely they joined the registers that read them in the north channel, and the overflow count's enable then crossed 170 um twice in one cycle. The bridge's result registers (33) stand in the north channel 110 um west of the east column, between the registers' reply and the log's read data. They take the reply in one cycle and hand it to the register side under the crossing bound of one core period. Placed freely they spread along the south strip, the short way from the east column to the west strip.
+
+No horizontal routing layer crosses a partition, so a net between two channels, or between a channel and the west strip, runs up to the north channel or down to the south strip and back. Slew and setup repair set their repeaters on straight trees, and the legalizer puts a repeater that lands over a partition into the nearest channel at the same height, halfway down. In trial-14 the bridge's result registers reached the west strip through such repeaters in the channels east of ports 1 and 0, and their inputs had up to 367.5 ps of slew at SS, 128 ps more than global route's estimate. After each slew repair at the top, every buffer or inverter in a channel between partitions is moved straight up to the north channel, or down to the south strip, where that shortens its nets' wires along the paths the router can take by more than 10 um, and the same repair then runs again on the shorter wires. In trial-15 454 repeaters moved at placement, saving 42,377 um of wire, and global route's setup slack rose from +20.6 to +51.0 ps.
 
 Inside the partition, the four macros stand in two columns at the west and east edges of the middle band, the west column mirrored, with their pins facing the matcher between them. Each column holds the two banks of one read lane, so a bank select stays local. The macros' lower edges lie on a 2.16 um grid, which is a whole number of rows and of M4 tracks, so their pins land on M4 tracks. The partition's clock pin is in the middle of its north edge.
 
@@ -325,7 +329,7 @@ Stages. Each stage is one script in ``flow/stages`` that reads the database of t
      - rails on M1 and M2 and the block's straps, each layer joined to the one below, the SRAMs' M4 pins and the partitions' M6 pins joined from above
    * - ``2_place``
      - ``place.tcl``
-     - port buffers, tie cells, routability-driven global placement, scan chains stitched, slew and load repair 15% and 10% under the limits, setup repair to the place margin, legalization
+     - port buffers, tie cells, routability-driven global placement, scan chains stitched, slew and load repair 15% and 10% under the limits, setup repair to the place margin, legalization; at the top, repeaters moved out of the channels between partitions after each slew repair (below)
    * - ``3_cts``
      - ``cts.tcl``
      - the block's ``clock.tcl`` (tree, and at the top the spine, taps, trunk and balance), constraints read again with the port budgets on the tree, setup repair to the tree margin, hold repair
@@ -337,7 +341,7 @@ Stages. Each stage is one script in ``flow/stages`` that reads the database of t
      - detailed route, antenna check (the kit has no antenna rules)
    * - ``5_eco``
      - ``eco.tcl``
-     - extracts the routed layout in a session of its own, which writes only the SPEF; then, on that SPEF, swaps the cells of failing setup paths for their SLVT twins with the same footprint (a swap that worsens hold is taken back), sizes up the driver of each pin within 10 ps of the slew limit at SS, adds hold delay cells, legalizes only the new and resized cells with every other cell locked, and routes again only the nets on them and the signal nets of the cells beside them. A block's setup can turn the cell edits off (``eco_cell_edits 0``); the top does so for now, since the router stopped on a pin beside the new cells without an access point (trial-14b), so its ECO makes the SLVT swaps alone. The top's final stage takes it; the partition's takes its detailed route unless ``FINAL_FROM=5_eco`` is given
+     - extracts the routed layout in a session of its own, which writes only the SPEF; then, on that SPEF, swaps the cells of failing setup paths for their SLVT twins with the same footprint (a swap that worsens hold is taken back), sizes up the driver of each pin within 10 ps of the slew limit at SS, adds hold delay cells, legalizes only the new and resized cells, each with two free sites either side, with every other cell locked, and routes again the nets on them and the signal nets of the cells beside them (``eco_reroute edited``, the default) or every signal net on its global route, the clock nets keeping their wires (``eco_reroute signal``). A block's setup can turn the cell edits off (``eco_cell_edits 0``). The top routes every signal net again: routing the edited cells' nets alone stopped three times on one log flop's scan input with no access point (DRT-1231, trial-14b and trial-15). The top's final stage takes it; the partition's takes its detailed route unless ``FINAL_FROM=5_eco`` is given
    * - ``6_final``
      - ``final.tcl``
      - fillers and decaps, supply connections, DEF, netlist without taps and fillers, SDC, SPEF, GDS by KLayout

@@ -649,6 +649,36 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - none
      - route stopped (DRT-1231)
      - 86,459 (78%, partitions included)
+   * - trial-15b
+     - ``privet_tlc``
+     - 044b758
+     - ECO on trial-14's routed top, every signal net routed again
+     - +25.5 (sign-off)
+     - 0.00
+     - +6.3 (sign-off)
+     - none
+     - 0
+     - 86,459 before the ECO (78%, partitions included)
+   * - trial-15
+     - ``privet_tlc``
+     - 044b758
+     - global route
+     - +51.0
+     - 0.00
+     - +15.1
+     - none (global route)
+     - not routed
+     - 86,849 (79%, partitions included)
+   * - trial-15
+     - ``privet_tlc``
+     - 044b758
+     - ECO (swaps, slew sizing, hold cells, every signal net routed again), signed off
+     - +13.6
+     - 0.00
+     - +4.1
+     - none
+     - 0
+     - 86,849 before the ECO (79%, partitions included)
 
 Records
 -------
@@ -680,3 +710,5 @@ Records
 ``trial-13.rst`` covers both levels built in one build folder that started empty: the partition with its new margins signed off (``SIGNOFF PASS tlc_port: 27 passed``) with every project check passing, the two Makefile faults that a ``make signoff`` from an empty folder met, the top routed, the ECO stage that swaps cells to SLVT on the routed top, and the top's sign-off (hold and slew open).
 
 ``trial-14.rst`` covers the first ``make signoff`` from a clean checkout with an empty build folder (both levels as in trial-13; ``SIGNOFF PASS tlc_port: 28 passed``, ``SIGNOFF OPEN privet_tlc`` with hold and slew open), the diagnosis of the top's stage margins with the partitions' pre-tree clock arrival modelled, and trial-14b, the ECO stage that adds hold delay cells and routes only the edited cells' nets, on trial-14's routed top.
+
+``trial-15.rst`` covers the top rebuilt on trial-14's partition with repeaters moved out of the channels between partitions, a hold uncertainty on the partitions' clock pins for the views' early-derated clock path, and an ECO that routes every signal net again: its whole sign-off run passed every check of the layout and failed ``levels`` and ``record`` for its build folder, flat timing passes, and the stage margins still miss. Trial-15b is that ECO on trial-14's routed top.

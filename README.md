@@ -4,58 +4,58 @@ Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 ro
 
 ![tlc_port of the 1.6:1 outline after detailed routing (trial-10), M2 to M4: the four regfile macros stand at the west and east edges of the middle band](runs/tlc_port_6_final.png)
 
-![privet_tlc of the 1.6:1 outline after detailed routing and its ECO (trial-13): the four partitions outlined and named, the log macros in the east column, the keep-out hatched, and the top's own cells coloured by unit](runs/privet_tlc_6_final.png)
+![privet_tlc of the 1.6:1 outline after detailed routing and its ECO (trial-15): the four partitions outlined and named, the log macros in the east column, the keep-out hatched, and the top's own cells coloured by unit](runs/privet_tlc_6_final.png)
 
-The pictures are the partition of the 1.6:1 outline after detailed routing and fill (trial-10), drawn by `make picture BLOCK=tlc_port PICTURE_STAGE=6_final PICTURE_LAYERS=OUTLINE:b8b8b8,M2:d8d8d8,M3:a8c4e8,M4:e8c890`, and the top of the same outline after detailed routing and its ECO (trial-13), drawn by `make picture BLOCK=privet_tlc PICTURE_STAGE=6_final`.
+The pictures are the partition of the 1.6:1 outline after detailed routing and fill (trial-10), drawn by `make picture BLOCK=tlc_port PICTURE_STAGE=6_final PICTURE_LAYERS=OUTLINE:b8b8b8,M2:d8d8d8,M3:a8c4e8,M4:e8c890`, and the top of the same outline after detailed routing and its ECO (trial-15), drawn by `make picture BLOCK=privet_tlc PICTURE_STAGE=6_final`.
 
-The design as a whole is **not signed off**. The present flow files build the 1.6:1 outline: partitions of 85.968 x 229.23 um and a die of 423.52 x 262.83 um (1.61:1), channels with rows, a buffered clock spine at the top balanced to the partitions' own clock arrival, and a new top grid. Trial-14 (`runs/trial-14.rst`) is the first `make signoff` from a clean checkout (e53c4c7) with an empty build folder, in 4 hours on 12 threads. It gave `SIGNOFF PASS tlc_port: 28 passed` (setup +25.4 ps, hold +4.8 ps) and `SIGNOFF OPEN privet_tlc (not signed off): 27 passed; open: slack, electrical`: the top passes setup (+17.5 ps after its ECO), `drc`, `routing`, `lvs`, clock slew and port skew, and IR drop, and misses hold at FF (-6.9 ps at 4 endpoints) and slew (17 pins, worst 367.5 ps against 320). Every project check passed there but the top's stage margins and flat hold (-7.8 ps). `runs/signoff.csv` is recorded from that run. Since then (8ac44dc) the ECO stage can add hold delay cells and size slew drivers and route only the nets on edited cells and their neighbours, and the top's placement models the partitions' clock arrival before the tree. On a copy of trial-14's routed top (trial-14b) the edits met hold on the estimate (+6.4 ps, 15 delay cells), but the router stopped twice on a scan input beside the new cells without an access point (DRT-1231), so the top's ECO keeps to its SLVT swaps in `make signoff` until the new cells get room beside existing pins. The open items are listed in `signoff/pending` and below. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
+The design as a whole is **not signed off**. The present flow files build the 1.6:1 outline: partitions of 85.968 x 229.23 um and a die of 423.52 x 262.83 um (1.61:1), channels with rows, a buffered clock spine at the top balanced to the partitions' own clock arrival, and a new top grid. Trial-14 (`runs/trial-14.rst`) is the first `make signoff` from a clean checkout (e53c4c7) with an empty build folder, in 4 hours on 12 threads: `SIGNOFF PASS tlc_port: 28 passed` (setup +25.4 ps, hold +4.8 ps) and `SIGNOFF OPEN privet_tlc`, open on hold at FF (-6.9 ps) and slew (17 pins). `runs/signoff.csv` is recorded from that run. Trial-15 (`runs/trial-15.rst`) rebuilt the top on trial-14's partition with the flow of 044b758: repeaters moved out of the channels between partitions, the partitions' input hold checks given the gap between their views and flat timing, and an ECO that adds hold delay cells and routes every signal net again. Its whole sign-off run passed every check of the layout (setup +13.6 ps, hold +4.1 ps, no slew miss, `drc`, `routing`, `lvs`, `clocks`) and failed `levels` and `record`, since the partition's own sign-off run was missing from that build folder and the recorded figures are trial-14's; its power and drop figures leave out the partitions for the same reason. Flat timing passes at both corners there. The top's stage margins still miss. A clean `make signoff` of the present files, which runs the partition's sign-off before the top's and records both, has not been run. The open items are listed below. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/runs.rst` has the run table and records. Trial-6 is the rebuild of both levels by `make signoff THREADS=12` from an empty build folder, on the flow files of 8b17edd. Trial-7 is `make signoff THREADS=12` on trial-6's build folder (flow files of 8748944, partition bench of 0986322), which took the partition as routed and carried the top from global route to its whole sign-off run. Both are of the first outline. Trial-8 is the 1.6:1 outline: the partition by `make groute BLOCK=tlc_port` on the flow files of a9abe89, and the top in trials on the partition's tree-stage views, the last of them (8h) on the top files of the present commit. Trial-10 is the partition of the 1.6:1 outline rebuilt from an empty build folder by `make final BLOCK=tlc_port` on the flow files of 7b78a23, with `signoff run signoff/tlc_port.toml --record -j 8` on it. Trial-11 is the top on that partition's routed views by `make final BLOCK=privet_tlc ABSTRACT_FROM=6_final` on the flow files of 788d598, with `signoff run signoff/privet_tlc.toml` in two parts (`--only` every check but `drc`, and `--only drc`). Trial-13 is both levels in one build folder that started empty: the partition by `make final BLOCK=tlc_port THREADS=8` on be6453c and `make -j3 signoff THREADS=12` on 3a18c43 (the partition's sign-off run, recorded, and the project's checks), then the top's ECO and final stages by `make final BLOCK=privet_tlc` on 23c1e9f and the top's sign-off in parts on that commit. Trial-14 is `make signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of e53c4c7 with an empty build folder: both levels from synthesis to GDS, the project's checks and a whole sign-off run of each level, recorded in `runs/signoff.csv`. Figures that rest on the SRAM views, which are typical only, or on the partition's tree-stage views, are estimates.
+Figures come from the runs named in the last column; `runs/runs.rst` has the run table and records. Trial-6 is the rebuild of both levels by `make signoff THREADS=12` from an empty build folder, on the flow files of 8b17edd. Trial-7 is `make signoff THREADS=12` on trial-6's build folder (flow files of 8748944, partition bench of 0986322), which took the partition as routed and carried the top from global route to its whole sign-off run. Both are of the first outline. Trial-8 is the 1.6:1 outline: the partition by `make groute BLOCK=tlc_port` on the flow files of a9abe89, and the top in trials on the partition's tree-stage views, the last of them (8h) on the top files of the present commit. Trial-10 is the partition of the 1.6:1 outline rebuilt from an empty build folder by `make final BLOCK=tlc_port` on the flow files of 7b78a23, with `signoff run signoff/tlc_port.toml --record -j 8` on it. Trial-11 is the top on that partition's routed views by `make final BLOCK=privet_tlc ABSTRACT_FROM=6_final` on the flow files of 788d598, with `signoff run signoff/privet_tlc.toml` in two parts (`--only` every check but `drc`, and `--only drc`). Trial-13 is both levels in one build folder that started empty: the partition by `make final BLOCK=tlc_port THREADS=8` on be6453c and `make -j3 signoff THREADS=12` on 3a18c43 (the partition's sign-off run, recorded, and the project's checks), then the top's ECO and final stages by `make final BLOCK=privet_tlc` on 23c1e9f and the top's sign-off in parts on that commit. Trial-14 is `make signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of e53c4c7 with an empty build folder: both levels from synthesis to GDS, the project's checks and a whole sign-off run of each level, recorded in `runs/signoff.csv`. Trial-15 is the top alone, rebuilt by `make route` and `make final BLOCK=privet_tlc ABSTRACT_FROM=6_final` on 044b758 in trial-14's build folder, with a whole `signoff run signoff/privet_tlc.toml -j 8` (not recorded) and the top's project checks. Figures that rest on the SRAM views, which are typical only, or on the partition's tree-stage views, are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | met: setup +25.4 ps and hold +4.8 ps at the worst of 56,112 timed endpoints, both modes, every corner (hold +6.9 ps at SS, +11.9 ps at TT) | trial-14, `signoff run signoff/tlc_port.toml --record` in `make signoff` |
-| core clock, top | 1.0 GHz | not met: setup +17.5 ps at SS after the ECO (-49.1 ps routed), hold -6.9 ps at FF at 4 of 13,988 endpoints | trial-14, `signoff run signoff/privet_tlc.toml --record` in `make signoff` |
+| core clock, top | 1.0 GHz | met on the layout: setup +13.6 ps at SS, hold +4.1 ps at FF, both modes, every corner; the run failed `levels` and `record` for its build folder (above) | trial-15, whole `signoff run signoff/privet_tlc.toml` |
 | partition placed worst setup slack (SS, scan, clock gates, 5% OCV, 30 ps uncertainty) | -50 ps or better | 1.6:1 outline: +106.5 ps placed, +71.5 ps after the tree, +60.4 ps at global route, +25.4 ps routed and signed off | trial-14 |
-| top placed worst setup slack | -50 ps or better | 1.6:1 outline: +38.1 ps placed, +41.3 ps after the tree, +20.6 ps at global route, -49.1 ps routed and extracted, +17.5 ps after the ECO | trial-14 |
+| top placed worst setup slack | -50 ps or better | +42.0 ps placed, +43.6 ps after the tree, +51.0 ps at global route, -38.3 ps routed and extracted, +28.9 ps after the ECO | trial-15 |
 | headers checked per cycle, each port | 2.0 | 2.000 (partition and top testbenches) | `signoff run`, `bench`, both levels |
 | completion verdict | at most 7 cycles after its beat | 5 cycles | partition testbench |
 | partition cells (`PW_WINDOW` = 16) | 25,000 planned (sign-off setting 50,000) | 57,978 at synthesis, of which 13,812 flops; 72,848 after routing with 8,737 hold buffers (trial-6); 2,930 hold buffers after the tree with the chains stitched by clock gate, against 8,484 (trial-8) | trial-6, trial-8 |
-| top cells | 12,000 planned (sign-off setting 24,000) | 18,848 at synthesis (17,709 without buffers and ties); 29,034 after routing | trial-14 |
+| top cells | 12,000 planned (sign-off setting 24,000) | 18,848 at synthesis (17,709 without buffers and ties); 33,032 placed after the ECO, with 7,434 hold buffers from the tree, global route and the ECO | trial-15 |
 | partition starting utilization | 54% | 53.5% at the floorplan (85.968 x 229.23 um) | trial-8 |
 | outline | 1.58:1 to 1.62:1, die at most 115,000 um2, partition at most 19,900 um2 | die 423.52 x 262.83 um, 1.611:1, 111,315 um2; partition 19,706 um2; the first outline (1.699:1) missed the ratio | trial-8 floorplan, `make check-floorplan` |
 | partition routing, DRC, LVS | no violation; ASAP7: no class of error beyond a stock block's | 0 router violations after 9 passes; `routing`, `drc` (42 of the die's 207 windows) and `lvs` (no LVS deck in the kit: metal and vias traced to the cell pins) pass | trial-14 |
-| top routing, DRC, LVS | as above | 0 router violations after 37 passes; after the ECO `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass | trial-14 |
-| static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | met: partition 0.48% on VDD and 0.55% on VSS; top 1.04% on VDD and 1.03% on VSS (6.53 and 6.52 mV) with the partitions' currents; estimates, typical-only SRAM views | trial-14 |
-| power | reported | partition 45.05 mW at SS on the workload; whole block 193 mW with the four partitions; estimates | trial-14 |
+| top routing, DRC, LVS | as above | 0 router violations after the ECO's second detailed route (8 passes); `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass | trial-15 |
+| static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | met: partition 0.48% on VDD and 0.55% on VSS; top 1.04% on VDD and 1.03% on VSS (6.53 and 6.52 mV) with the partitions' currents; estimates, typical-only SRAM views. Trial-15's top has not been judged with the partitions' currents | trial-14 |
+| power | reported | partition 45.05 mW at SS on the workload; whole block 193 mW with the four partitions; estimates. Trial-15's top has not been judged with the partitions' power | trial-14 |
 | mutants caught, partition | 85% of 30, 70% of 20 control | 100% and 95% | trial-14 sign-off run |
 | mutants caught, top | 85% of 30, 70% of 20 control | 100% and 80% | trial-14 sign-off run |
 | line and branch coverage | 90% each | partition 99.5% and 98.5%, top 99.6% and 99.2% | trial-14 sign-off runs; CI fails under 90% |
-| SLVT share | at most 32% of cells | partition 0.6% of 67,215 cells, top 0.7% of 29,034 cells after the ECO | `make check-vt`, trial-14 |
+| SLVT share | at most 32% of cells | partition 0.6% of 67,215 cells (trial-14), top 0.6% of 33,032 cells after the ECO (trial-15) | `make check-vt` |
 | RC correlation, routed partition | total within 5%, M2 to M6 within 10% | total 0.8%, worst layer M2 at 6.0% | `make rc-correlation`, trial-14 |
-| stage setup margins | each stage's margin covers what its worst 1% lose by sign-off | partition met: placement 110 ps against up to 94.8 ps, tree 75 against 61.8, global route 60 against 40.3, route 10 against 0. Top not met: placement 20 against 228.1, tree 40 against 113.8, global route 20 against 71.2, route 10 against 0; with the partitions' pre-tree clock arrival modelled (8ac44dc), the placement's loss on the same databases is 40.6 ps | `make stage-margins`, trial-14 |
-| flat timing across the hierarchy | both levels' netlists and parasitics in one timer, SS and FF | not met. Setup +17.5 ps inside the top and +169.1 ps across a partition's edge; hold -7.8 ps at FF across a partition's edge (`g_port_reset[2].reset_copy` into `u_port2/reset`) and -6.9 ps inside the top | `make flat-timing`, trial-14 |
+| stage setup margins | each stage's margin covers what its worst 1% lose by sign-off | partition met: placement 110 ps against up to 94.8 ps, tree 75 against 61.8, global route 60 against 40.3, route 10 against 0 (trial-14). Top not met: placement 45 against 76.2, tree 40 against 103.8, global route 20 against 56.8, route 10 against 0 (trial-15; trial-14 had 228.1, 113.8 and 71.2) | `make stage-margins` |
+| flat timing across the hierarchy | both levels' netlists and parasitics in one timer, SS and FF | met: setup +13.6 ps inside the top and +97.3 ps across a partition's edge; hold +4.8 ps inside the top and +7.7 ps across a partition's edge at FF (trial-14 had -7.8 ps across the edge) | `make flat-timing`, trial-15 |
 | four-state simulation | no unknown control output after reset | both levels pass | `make four-state`, trial-14 |
 | scan shift simulation | every chain shifts | partition 8 of 8 chains, top 9 of 9 chains through the partitions, both routed | `scripts/scan_shift_sim`, trial-14 |
 
 ## Closed and open
 
-Closed: the specification, interface document and review table (R1 to R15, S1 to S6, F1 to F4); the protocol models; the full RTL of both levels, frozen at 64e3faa; both testbenches with their mutant and coverage bars; `PW_WINDOW` = 16; the 1.6:1 outline and its floorplan checks (aspect ratio, channel widths, rows and strap pairs in every channel, keep-out share); scan chains stitched by clock gate, which cut the partition's hold buffers after the tree from 8,484 to 2,930; the top's clock spine and balance to the partitions' own clock arrival, with clock-pin slew 52.3 ps at TT against 60 and port-register skew 36.9 to 49.2 ps against 50 (trial-14); the top grid, 1.04% and 1.03% drop against 2.0% (trial-14, estimates); the partition, signed off from a clean `make signoff` (trial-14); the top's `drc`, `routing` and `lvs` on that run; a `make signoff` from an empty build folder that builds each level once (trial-14).
+Closed: the specification, interface document and review table (R1 to R15, S1 to S6, F1 to F4); the protocol models; the full RTL of both levels, frozen at 64e3faa; both testbenches with their mutant and coverage bars; `PW_WINDOW` = 16; the 1.6:1 outline and its floorplan checks (aspect ratio, channel widths, rows and strap pairs in every channel, keep-out share); scan chains stitched by clock gate, which cut the partition's hold buffers after the tree from 8,484 to 2,930; the top's clock spine and balance to the partitions' own clock arrival, with clock-pin slew 56.3 ps at TT against 60 and port-register skew 36.0 ps against 50 (trial-15); the top grid, 1.04% and 1.03% drop against 2.0% (trial-14, estimates); the partition, signed off from a clean `make signoff` (trial-14); the top's hold, slew, flat timing, `drc`, `routing` and `lvs` on trial-15's layout; a `make signoff` from an empty build folder that builds each level once (trial-14).
 
-Open, each in `signoff/pending` with its figure, or listed here (`runs/trial-14.rst` has the causes):
+Open, listed here (`runs/trial-15.rst` and `runs/trial-14.rst` have the causes); `signoff/pending` is empty, since trial-15's layout passed every item that was pending:
 
-* The top's hold at FF: -6.9 ps at 4 endpoints inside the top (`evt_count_q[48]` into `u_regs.increment[48]`, whose capture clock comes 64 ps after its launch) in trial-14, and -7.8 ps in flat timing on a partition's reset input (`g_port_reset[2].reset_copy` into `u_port2/reset`). The ECO's delay cells repair it on the estimate (trial-14b), but their layout did not route (DRT-1231 on a scan input beside them), so the top's ECO keeps to its SLVT swaps for now.
-* The top's slew: 17 pins over the limit at SS (worst 367.5 ps against 320), on repeaters whose nets run between the channels over the partitions, where no repeater can stand. Global route's rounds of repair held them to 240 ps on its own estimate, and the routed wires took up to 128 ps more. The ECO's driver sizing moved the worst pin only to 361.7 ps: the slew comes from the wire.
-* The top's stage margins: on trial-14's databases the placement's largest loss is 40.6 ps once the partitions' pre-tree clock arrival is modelled (228.1 ps without; the place margin is now 45 ps, not yet run), the tree's 113.8 ps against 40 and global route's 71.2 ps against 20. The tree and global-route losses lie on a handful of register nets between the north channel and the east column (counter-clear bits, a log request bit, overflow counts), which keep 17 to 58 ps at sign-off; their estimate is the cause to mend, not the margin.
-* The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reach up to 720 ps of slew at SS on long nets from the registers. Sign-off does not judge them, since the partition's views carry no slew limit, and the flow's repair does not see them for the same reason. Found by the ECO's first try in trial-14b.
-* The partition's ECO reroutes its edited cells' nets too, but its detailed route takes the whole die's first pass (60% in 20 minutes and 25 GB on 4 threads before it was stopped in trial-14b), and the partition signs off without it.
+* The top's sign-off from one run: trial-15's whole run failed `levels` (the partition's own sign-off run was not in its build folder) and `record` (the figures recorded are trial-14's), and its power and drop leave out the partitions for the same reason. A clean `make signoff` runs the partition's sign-off before the top's and records both.
+* The top's stage margins: the tree loses up to 103.8 ps against its 40 ps margin, global route 56.8 against 20 and placement 76.2 against 45, on the registers' counter-clear bits and the log's overflow counts. Their routed paths loop from the channel east of port 2 through repeaters in the south strip and back up, which the estimate before routing does not see: the legalizer put those repeaters under the partition for tree points over it, and the moving of repeaters treats only the channels. The margins were not raised.
+* The top's clock-pin slew is 56.3 ps at TT against 60 in trial-15 (52.3 in trial-14).
+* The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reached up to 720 ps of slew at SS in trial-14. Sign-off does not judge them, since the partition's views carry no slew limit, and the flow's repair does not see them either; OpenSTA takes no `set_max_transition` on a pin (STA-0100), so the limit cannot come from the top's constraints.
+* The ECO's detailed route now covers every signal net at the top (about 55 minutes on 10 threads), because routing only the edited cells' nets stopped three times with DRT-1231 on one log flop's scan input. The partition's ECO, with the local reroute, takes the whole die's first pass too, and the partition signs off without it.
 * Two runs of the partition's tree stage on the same inputs gave different databases in trial-13 (a112ecd2 and 35ed56c9); trial-14 gave 35ed56c9, and its routed partition equals trial-13's.
 * The top's unit regions: the placer's regions counted every fixed cell of the die against the region and diverged (GPL-0304), so the top keeps its units apart with the south strip's partial blockage, two groups of placed registers, and flops lifted out of the south strip and the channels after placement. The registers and counters are placed in the north channel beside the event registers that feed them, not in the east column.
 * One control mutant of the partition survives (`u_timeout_scan.scan_tag` reset to another tag). The specification does not fix which tag the timeout scan reads in a cycle, so no test from it can catch this one. The top's four control survivors are within its bars.
 * The top's bench runs took 50 to 59 s together on an earlier machine, over the 40 s that the sign-off command asks for; on the machine of trial-13 they took 19.2 to 21.6 s (the `rtl_simulation_s` figure). About 85% of their cycles are register accesses of 60 `clk` cycles each (`runs/bench-time.rst`).
-* Hand-off views (`make handoff`) and release 1.0 wait for a run on which both levels sign off.
+* Release 1.0 waits for a clean run on which both levels sign off. `make handoff BLOCK=tlc_port` ran on trial-14's signed-off partition in trial-15's build folder and wrote every view with its manifest; the top's hand-off views have not been built.
 
 ## Using the repository
 
@@ -75,7 +75,7 @@ Other targets:
 | `make place BLOCK=tlc_port` | floorplan, power grid, scan insertion and placement |
 | `make cts`, `make groute` | clock tree and global route, each saved as a database in `build/BLOCK/` |
 | `make abstract BLOCK=tlc_port` | the partition's LEF and Liberty views for the top |
-| `make route`, `make eco`, `make final` | detailed routing, the ECO pass on the extracted layout, then fill, SPEF, netlist and GDS; the top's final stage takes its ECO (`flow/stages/eco.tcl`: cells on failing setup paths swapped for their SLVT twins, drivers of slew misses sized up and hold delay cells added, and only the nets on edited cells routed again), the partition's its detailed route unless `FINAL_FROM=5_eco` is given |
+| `make route`, `make eco`, `make final` | detailed routing, the ECO pass on the extracted layout, then fill, SPEF, netlist and GDS; the top's final stage takes its ECO (`flow/stages/eco.tcl`: cells on failing setup paths swapped for their SLVT twins, drivers of slew misses sized up and hold delay cells added, new cells padded by two sites; the top routes every signal net again on its global route, the partition only the nets on edited cells and their neighbours), the partition's its detailed route unless `FINAL_FROM=5_eco` is given |
 | `make clean-tech` | removes the technology setup's output; needed after a change in the kit's files or in `flow/tech/rc_model.tcl` alone, which the stages' stamps do not see |
 | `make abstract BLOCK=tlc_port ABSTRACT_FROM=6_final` | the routed partition's views, one corner a session |
 | `make model` | the Murphi models of the completion and ordering protocols (outside CI) |
