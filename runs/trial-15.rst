@@ -66,6 +66,18 @@ The top's sign-off run (``signoff run signoff/privet_tlc.toml -j 8``, whole, wit
 
 Setup +13.6 ps at SS and hold +4.1 ps at FF; no slew miss; clock-pin slew 56.3 ps at TT against 60, port-register skew 36.0 ps against 50; 0 router violations and 335,352 vias. The two failures come from the build folder, not the layout: the partition's database had been copied in from trial-14's folder without its sign-off run, which ``levels`` needs and whose power the top's ``power`` and ``ir`` take for the four partitions. So this run's power (13.6 mW) and drop (0.35%) leave the partitions out and do not count. ``record`` compares with trial-14's recorded figures, which the new layout does not match (more hold cells, shorter wires).
 
+The partition's sign-off run was then made in this build folder (``signoff run signoff/tlc_port.toml -j 14``): ``SIGNOFF PASS tlc_port: 29 passed``, with the same figures as trial-14 (setup +25.4 ps, hold +4.8 ps, 45.05 mW), its ``record`` passing. On it, ``signoff run signoff/privet_tlc.toml --only levels,power,ir``:
+
+::
+
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    figures: power_mw=193.84
+    SIGNOFF PARTIAL privet_tlc (not signed off): 3 passed
+
+The top draws 193.8 mW at SS on the workload with the four partitions, and drops 1.04% (6.54 mV) against 2.0% (estimates, typical-only SRAM views). Of the whole run's failures only ``record`` is then left, whose cell area and wire length differ from trial-14's recorded figures by more than its tolerance; a ``--record`` run writes the new ones.
+
 The project's checks on this build (``make -k`` of the top's steps and the bad inputs):
 
 ::

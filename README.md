@@ -8,7 +8,7 @@ Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 ro
 
 The pictures are the partition of the 1.6:1 outline after detailed routing and fill (trial-10), drawn by `make picture BLOCK=tlc_port PICTURE_STAGE=6_final PICTURE_LAYERS=OUTLINE:b8b8b8,M2:d8d8d8,M3:a8c4e8,M4:e8c890`, and the top of the same outline after detailed routing and its ECO (trial-15), drawn by `make picture BLOCK=privet_tlc PICTURE_STAGE=6_final`.
 
-The design as a whole is **not signed off**. The present flow files build the 1.6:1 outline: partitions of 85.968 x 229.23 um and a die of 423.52 x 262.83 um (1.61:1), channels with rows, a buffered clock spine at the top balanced to the partitions' own clock arrival, and a new top grid. Trial-14 (`runs/trial-14.rst`) is the first `make signoff` from a clean checkout (e53c4c7) with an empty build folder, in 4 hours on 12 threads: `SIGNOFF PASS tlc_port: 28 passed` (setup +25.4 ps, hold +4.8 ps) and `SIGNOFF OPEN privet_tlc`, open on hold at FF (-6.9 ps) and slew (17 pins). `runs/signoff.csv` is recorded from that run. Trial-15 (`runs/trial-15.rst`) rebuilt the top on trial-14's partition with the flow of 044b758: repeaters moved out of the channels between partitions, the partitions' input hold checks given the gap between their views and flat timing, and an ECO that adds hold delay cells and routes every signal net again. Its whole sign-off run passed every check of the layout (setup +13.6 ps, hold +4.1 ps, no slew miss, `drc`, `routing`, `lvs`, `clocks`) and failed `levels` and `record`, since the partition's own sign-off run was missing from that build folder and the recorded figures are trial-14's; its power and drop figures leave out the partitions for the same reason. Flat timing passes at both corners there. The top's stage margins still miss. A clean `make signoff` of the present files, which runs the partition's sign-off before the top's and records both, has not been run. The open items are listed below. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
+The design as a whole is **not signed off**. The present flow files build the 1.6:1 outline: partitions of 85.968 x 229.23 um and a die of 423.52 x 262.83 um (1.61:1), channels with rows, a buffered clock spine at the top balanced to the partitions' own clock arrival, and a new top grid. Trial-14 (`runs/trial-14.rst`) is the first `make signoff` from a clean checkout (e53c4c7) with an empty build folder, in 4 hours on 12 threads: `SIGNOFF PASS tlc_port: 28 passed` (setup +25.4 ps, hold +4.8 ps) and `SIGNOFF OPEN privet_tlc`, open on hold at FF (-6.9 ps) and slew (17 pins). `runs/signoff.csv` is recorded from that run. Trial-15 (`runs/trial-15.rst`) rebuilt the top on trial-14's partition with the flow of 044b758: repeaters moved out of the channels between partitions, the partitions' input hold checks given the gap between their views and flat timing, and an ECO that adds hold delay cells and routes every signal net again. Its whole sign-off run passed every check of the layout (setup +13.6 ps, hold +4.1 ps, no slew miss, `drc`, `routing`, `lvs`, `clocks`) and failed `levels` and `record`, since the partition's own sign-off run was missing from that build folder and the recorded figures are trial-14's. With the partition's run made there (`SIGNOFF PASS tlc_port: 29 passed`), `--only levels,power,ir` on the top passed (193.8 mW, 1.04% drop), which leaves `record` alone. Flat timing passes at both corners there. The top's stage margins still miss. A clean `make signoff` of the present files, which runs the partition's sign-off before the top's and records both, has not been run. The open items are listed below. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -28,8 +28,8 @@ Figures come from the runs named in the last column; `runs/runs.rst` has the run
 | outline | 1.58:1 to 1.62:1, die at most 115,000 um2, partition at most 19,900 um2 | die 423.52 x 262.83 um, 1.611:1, 111,315 um2; partition 19,706 um2; the first outline (1.699:1) missed the ratio | trial-8 floorplan, `make check-floorplan` |
 | partition routing, DRC, LVS | no violation; ASAP7: no class of error beyond a stock block's | 0 router violations after 9 passes; `routing`, `drc` (42 of the die's 207 windows) and `lvs` (no LVS deck in the kit: metal and vias traced to the cell pins) pass | trial-14 |
 | top routing, DRC, LVS | as above | 0 router violations after the ECO's second detailed route (8 passes); `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass | trial-15 |
-| static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | met: partition 0.48% on VDD and 0.55% on VSS; top 1.04% on VDD and 1.03% on VSS (6.53 and 6.52 mV) with the partitions' currents; estimates, typical-only SRAM views. Trial-15's top has not been judged with the partitions' currents | trial-14 |
-| power | reported | partition 45.05 mW at SS on the workload; whole block 193 mW with the four partitions; estimates. Trial-15's top has not been judged with the partitions' power | trial-14 |
+| static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | met: partition 0.48% on VDD and 0.55% on VSS (trial-14); top 1.04% (6.54 mV, the worst rail) with the partitions' currents (trial-15, `--only levels,power,ir`); estimates, typical-only SRAM views | trial-14, trial-15 |
+| power | reported | partition 45.05 mW at SS on the workload (trial-14, and the same in trial-15's partition run); whole block 193.8 mW with the four partitions; estimates | trial-15, `--only levels,power,ir` |
 | mutants caught, partition | 85% of 30, 70% of 20 control | 100% and 95% | trial-14 sign-off run |
 | mutants caught, top | 85% of 30, 70% of 20 control | 100% and 80% | trial-14 sign-off run |
 | line and branch coverage | 90% each | partition 99.5% and 98.5%, top 99.6% and 99.2% | trial-14 sign-off runs; CI fails under 90% |
@@ -46,7 +46,7 @@ Closed: the specification, interface document and review table (R1 to R15, S1 to
 
 Open, listed here (`runs/trial-15.rst` and `runs/trial-14.rst` have the causes); `signoff/pending` is empty, since trial-15's layout passed every item that was pending:
 
-* The top's sign-off from one run: trial-15's whole run failed `levels` (the partition's own sign-off run was not in its build folder) and `record` (the figures recorded are trial-14's), and its power and drop leave out the partitions for the same reason. A clean `make signoff` runs the partition's sign-off before the top's and records both.
+* The top's sign-off from one run: trial-15's whole run failed `levels` (the partition's own sign-off run was not in its build folder) and `record` (the figures recorded are trial-14's). `levels`, `power` and `ir` passed in a partial run once the partition's run was made; `record` needs a `--record` run. A clean `make signoff` runs the partition's sign-off before the top's and records both.
 * The top's stage margins: the tree loses up to 103.8 ps against its 40 ps margin, global route 56.8 against 20 and placement 76.2 against 45, on the registers' counter-clear bits and the log's overflow counts. Their routed paths loop from the channel east of port 2 through repeaters in the south strip and back up, which the estimate before routing does not see: the legalizer put those repeaters under the partition for tree points over it, and the moving of repeaters treats only the channels. The margins were not raised.
 * The top's clock-pin slew is 56.3 ps at TT against 60 in trial-15 (52.3 in trial-14).
 * The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reached up to 720 ps of slew at SS in trial-14. Sign-off does not judge them, since the partition's views carry no slew limit, and the flow's repair does not see them either; OpenSTA takes no `set_max_transition` on a pin (STA-0100), so the limit cannot come from the top's constraints.
