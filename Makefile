@@ -50,6 +50,10 @@ TECH := build/tech/tech.tcl
 # from the kit; a change in the kit's files or in flow/tech/rc_model.tcl
 # alone therefore needs make clean-tech to take effect.
 TECH_FILES = $(TECH)
+# The top's RC has occupancies of its own, which the run-time file does not
+# show, so the top's stages hash its RC file as well.
+RC_FILE_privet_tlc := build/tech/rc_top.tcl
+build/tech/rc_top.tcl: $(TECH) ;
 
 $(TECH): flow/tech/setup.tcl flow/tech/rc_model.tcl
 	tclsh $<
@@ -83,7 +87,7 @@ handoff_views = $(addprefix build/handoff/$(1)/,$(1).gds $(1).lef $(foreach corn
   $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc manifest.txt)
 
 define block_rules
-COMMON_$(1) := $$(FLOW_LIB) flow/blocks/$(1)/setup.tcl $$(TECH_FILES) $$(call views,$(1)) \
+COMMON_$(1) := $$(FLOW_LIB) flow/blocks/$(1)/setup.tcl $$(TECH_FILES) $$(RC_FILE_$(1)) $$(call views,$(1)) \
   $$(SDC_$(1)) $$(wildcard constraints/$(1).*.sdc)
 SETTINGS_$(1) := $(1) $$(NETLIST_$(1)) $$(SDC_$(1))
 
@@ -290,6 +294,9 @@ stage-margins-$(1):
 signoff-run-$(1):
 	signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS)
 endef
+# The top's run takes the partition's own run (levels, power, ir), so a
+# parallel make must finish that first.
+signoff-run-privet_tlc: signoff-run-tlc_port
 $(foreach block,$(BLOCKS),$(eval $(call signoff_steps,$(block))))
 
 # layout picture for the README, from a stage database

@@ -220,6 +220,8 @@ The die height is the south strip, a partition and the north channel. The keep-o
 
 No horizontal routing layer crosses a partition, so a net between two channels, or between a channel and the west strip, runs up to the north channel or down to the south strip and back. Slew and setup repair set their repeaters on straight trees, and the legalizer puts a repeater that lands over a partition into the nearest channel at the same height, halfway down. In trial-14 the bridge's result registers reached the west strip through such repeaters in the channels east of ports 1 and 0, and their inputs had up to 367.5 ps of slew at SS, 128 ps more than global route's estimate. After each slew repair at the top, every buffer or inverter in a channel between partitions is moved straight up to the north channel, or down to the south strip, where that shortens its nets' wires along the paths the router can take by more than 10 um, and the same repair then runs again on the shorter wires. In trial-15 454 repeaters moved at placement, saving 42,377 um of wire, and global route's setup slack rose from +20.6 to +51.0 ps.
 
+A repeater moved alone gains nothing while its neighbours on the same path stay down. In trial-15 the path from ``u_regs.request_address[6]`` to ``u_regs.counter_clear[12]`` ran from the north channel down the channel east of port 2 to two repeaters in the south strip under port 2 and back up, and lost 103.8 ps between the tree and sign-off. The repeaters below the partitions' tops that share nets, in the channels between partitions and in the south strip, are therefore first taken as chains, and a chain moves as a whole to the north channel or the south strip where that shortens the wires of all its nets. The move also follows each setup repair at placement, after the tree and at global route, whose new buffers stand on the same straight trees. Hold repair's buffers stay where they are.
+
 Inside the partition, the four macros stand in two columns at the west and east edges of the middle band, the west column mirrored, with their pins facing the matcher between them. Each column holds the two banks of one read lane, so a bank select stays local. The macros' lower edges lie on a 2.16 um grid, which is a whole number of rows and of M4 tracks, so their pins land on M4 tracks. The partition's clock pin is in the middle of its north edge.
 
 The north-edge ports are registered on both sides of the boundary, so each carries one register, a wire across the north channel and one port buffer. An input has 200 ps outside the partition: the top register's clock-to-output of up to 100 ps at SS, a port buffer of 25 ps, about 60 um of M5 wire at 30 ps, and 45 ps for the clock skew between the channel registers and the partition's flops. An output has 150 ps outside: the same wire and buffer, a setup time of 30 ps and 65 ps of skew. The partition's side then has 770 ps for an input and 820 ps for an output, both a single register and a buffer.
@@ -306,7 +308,7 @@ Flow
 
 The flow is the project's own: Tcl scripts run by Yosys and OpenROAD, and one KLayout script, driven by ``make``. It reads the ASAP7 kit from ``$FLOW_HOME/platforms/asap7`` and copies none of its files into the repository.
 
-Setup script. ``flow/tech/setup.tcl`` (``make tech``) writes ``build/tech/``. From the kit it takes the LVT and SLVT Liberty of the five cell groups at SS, TT and FF, uncompressed, with each corner's voltage and temperature read from the files; the typical-only views and LEFs of ``fakeregfile_128x64`` and ``fakeram_256x128``; the technology and cell LEFs and the cell GDS; the extraction rules; and the via resistances of the kit's RC file. It removes from use the kit's own exclusions (the ``x1p`` and ``xp`` cells), ``DFFHQx4`` (no scan twin), the falling-edge flops and the latches, and it bars scan flops and clock gates from synthesis, since scan flops are swapped in after the floorplan and clock gates are instantiated in the RTL. It pairs every ``DFFHQN`` with its ``SDFH`` scan twin and fails if one is missing. In place of the kit's per-layer RC for placement and global-route estimates it writes its own, one file for the partition (routing to M6) and one for the top (to M7): resistance from the extraction rules, and capacitance from the rules for a wire in the context that a routed partition gives it (a track occupancy per layer, fitted on M2 to M6 to the extraction of a routed partition). M8 and M9, which the kit leaves without resistance, get the rules' figure, so that the top's drop analysis runs. Every pattern and file it expects must match, or it stops.
+Setup script. ``flow/tech/setup.tcl`` (``make tech``) writes ``build/tech/``. From the kit it takes the LVT and SLVT Liberty of the five cell groups at SS, TT and FF, uncompressed, with each corner's voltage and temperature read from the files; the typical-only views and LEFs of ``fakeregfile_128x64`` and ``fakeram_256x128``; the technology and cell LEFs and the cell GDS; the extraction rules; and the via resistances of the kit's RC file. It removes from use the kit's own exclusions (the ``x1p`` and ``xp`` cells), ``DFFHQx4`` (no scan twin), the falling-edge flops and the latches, and it bars scan flops and clock gates from synthesis, since scan flops are swapped in after the floorplan and clock gates are instantiated in the RTL. It pairs every ``DFFHQN`` with its ``SDFH`` scan twin and fails if one is missing. In place of the kit's per-layer RC for placement and global-route estimates it writes its own, one file for the partition (routing to M6) and one for the top (to M7): resistance from the extraction rules, and capacitance from the rules for a wire in the context that a routed partition gives it (a track occupancy per layer, fitted on M2 to M6 to the extraction of a routed partition). The top's wires run in other company, long M4 and M6 runs packed along the north channel and short M2 and M3 stubs in sparse channels, and with the partition's occupancies its estimate was 21.2% low on M6 and 21.3% high on M3 against the extraction of trial-16's routed top. The top's file therefore takes occupancies fitted on M2 to M7 to that extraction, and for the estimate before global routing, where a wire has no layer, the mean of those layers weighted by their share of the top's routed signal length (the partition takes the mean of M2 and M3). M8 and M9, which the kit leaves without resistance, get the rules' figure, so that the top's drop analysis runs. Every pattern and file it expects must match, or it stops.
 
 Flow library. ``flow/lib`` holds what every stage shares: reading the technology, the libraries of the slow and fast corners and the partitions' views (``tech.tcl``); reading and saving a stage's database, reading the constraints, scan enables freed around buffering and hold repair, extraction through a SPEF for every corner, and the stage report (``stage.tcl``); and floorplan helpers (``floorplan.tcl``). ``flow/synth`` holds synthesis, ``flow/scan`` the scan-flop swap and the stitching of chains by clock gate and location.
 
@@ -329,7 +331,7 @@ Stages. Each stage is one script in ``flow/stages`` that reads the database of t
      - rails on M1 and M2 and the block's straps, each layer joined to the one below, the SRAMs' M4 pins and the partitions' M6 pins joined from above
    * - ``2_place``
      - ``place.tcl``
-     - port buffers, tie cells, routability-driven global placement, scan chains stitched, slew and load repair 15% and 10% under the limits, setup repair to the place margin, legalization; at the top, repeaters moved out of the channels between partitions after each slew repair (below)
+     - port buffers, tie cells, routability-driven global placement, scan chains stitched, slew and load repair 15% and 10% under the limits, setup repair to the place margin, legalization; at the top, repeaters and chains of repeaters moved out of the channels between partitions and the south strip after each slew and setup repair (Floorplan)
    * - ``3_cts``
      - ``cts.tcl``
      - the block's ``clock.tcl`` (tree, and at the top the spine, taps, trunk and balance), constraints read again with the port budgets on the tree, setup repair to the tree margin, hold repair
@@ -352,7 +354,7 @@ Stages. Each stage is one script in ``flow/stages`` that reads the database of t
      - ``handoff_*.tcl``
      - ``make handoff``: the views for chip integration from the final database
 
-Per-block files. ``flow/blocks/BLOCK/`` holds ``setup.tcl`` (outline, grid, layers, densities, margins, the block's hold repair and, at the top, the hooks that lift flops out of the south strip, repeat slew repair on global routes and model the partitions' clock arrival before the tree), ``floorplan.tcl`` and ``clock.tcl``. Only these differ between the two levels.
+Per-block files. ``flow/blocks/BLOCK/`` holds ``setup.tcl`` (outline, grid, layers, densities, margins, the block's hold repair and, at the top, the hooks that lift flops out of the south strip, move repeaters to the north channel or the south strip, repeat slew repair on global routes and model the partitions' clock arrival before the tree), ``floorplan.tcl`` and ``clock.tcl``. Only these differ between the two levels.
 
 .. list-table:: settings by stage
    :header-rows: 1
@@ -371,7 +373,7 @@ Per-block files. ``flow/blocks/BLOCK/`` holds ``setup.tcl`` (outline, grid, laye
      - the same, and M7 15%
    * - setup margin (ps): place, tree, global route, route
      - 110, 75, 60, 10
-     - 20, 40, 20, 10
+     - 100, 110, 65, 10
    * - hold margin (ps): tree, global route
      - 10, 10
      - 10, 16

@@ -109,6 +109,14 @@ read_rules $rules_file
 read_geometry $tech_lef
 set occupancy {M1 0.45 M2 0.46 M3 0.59 M4 0.49 M5 0.42 M6 0.31 M7 0.30}
 set routing_layers {M1 M2 M3 M4 M5 M6 M7}
+# The top's wires run in other company: long M4 and M6 runs packed along the
+# north channel, and short M2 and M3 stubs in sparse channels. With the
+# partition's figures its estimate was 21.2% low on M6 and 21.3% high on M3
+# against the extraction of trial-16's routed top, so M2 to M7 are fitted to
+# that extraction for the top.
+set top_occupancy {M1 0.45 M2 0.31 M3 0.35 M4 0.56 M5 0.31 M6 0.58 M7 0.47}
+# routed signal length (um) by layer, trial-16's top
+set top_signal_length {M2 55017 M3 104626 M4 87823 M5 52942 M6 49069 M7 2205}
 
 # The rules carry no via resistance, so the kit's own figures are kept.
 set via_lines {}
@@ -130,7 +138,8 @@ foreach {level top} {partition 6 top 7} {
   foreach name [lrange $routing_layers 0 [expr {$top - 1}]] {
     set metal [string range $name 1 end]
     set resistance($level,$name) [layer_resistance $name]
-    set capacitance($level,$name) [layer_capacitance $name $top $occupancy]
+    set context [expr {$level eq "top" ? $top_occupancy : $occupancy}]
+    set capacitance($level,$name) [layer_capacitance $name $top $context]
     puts $rc_file [format "set_layer_rc -layer %s -resistance %.5e -capacitance %.5e" \
       $name $resistance($level,$name) $capacitance($level,$name)]
   }
@@ -147,7 +156,26 @@ foreach {level top} {partition 6 top 7} {
   foreach line $via_lines {
     puts $rc_file $line
   }
-  puts $rc_file "set_wire_rc -signal -layers {M2 M3}"
+  # Before global routing a wire takes one RC. The partition's wires are
+  # mostly short M2 and M3 runs. The top's long ones lie higher, so the top
+  # takes the mean of its layers weighted by their share of the routed
+  # length (trial-16's routed top); with M2 and M3 alone and the top's own
+  # occupancies, the tree's estimate lost 92.9 ps on one path by global
+  # route.
+  if {$level eq "top"} {
+    set total 0.0
+    set r 0.0
+    set c 0.0
+    foreach {name length} $top_signal_length {
+      set total [expr {$total + $length}]
+      set r [expr {$r + $length * $resistance($level,$name)}]
+      set c [expr {$c + $length * $capacitance($level,$name)}]
+    }
+    puts $rc_file [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e" \
+      [expr {$r / $total}] [expr {$c / $total}]]
+  } else {
+    puts $rc_file "set_wire_rc -signal -layers {M2 M3}"
+  }
   puts $rc_file "set_wire_rc -clock -layers {M4 M5}"
   close $rc_file
 }

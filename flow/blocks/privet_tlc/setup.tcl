@@ -123,11 +123,15 @@ set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
 # timing repair
 # Setup margin (ps) for each stage, to cover what the worst endpoints lose
-# between that stage's estimate and the extracted layout.
-# The place margin covers the 40.6 ps that trial-14's worst 1% at
-# placement lost by sign-off once the partitions' pre-tree clock arrival is
-# modelled (below); without the model it read 228.1 ps on the same layout.
-set setup_margin {place 45 cts 40 groute 20 route 10}
+# between that stage's estimate and the extracted layout. Each covers the
+# largest loss of its stage's worst 1% in trial-16, the clean make signoff
+# of 88eb29e: placement 76.2 ps, the tree 103.8 and global route 56.8. The
+# tree leaves flops of one balanced group up to 71 ps apart (the east
+# column against the west strip), which no estimate before it sees, and in
+# trial-16a the bridge's acknowledge lost 87.2 ps between placement and
+# global route that way. Raising the margins to these figures added 0.03%
+# of area at global route in trial-16c.
+set setup_margin {place 100 cts 110 groute 65 route 10}
 set hold_margin 6
 # The ECO's cell edits (slew sizing and hold delay cells) are routed with
 # every signal net routed again on its global route: routing only the
@@ -188,6 +192,9 @@ proc corridor_column {x} {
 }
 proc corridor_point {iterm} {
   set inst [$iterm getInst]
+  if {[dict exists $::corridor_trial [$inst getName]]} {
+    return [dict get $::corridor_trial [$inst getName]]
+  }
   set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -211,6 +218,139 @@ proc corridor_cost {inst point} {
   }
   return $cost
 }
+set corridor_trial {}
+proc signal_repeater {inst} {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Repeater chains
+# A chain of repeaters that the legalizer split between a channel and the
+# south strip moves as one: each repeater alone gains nothing while its
+# neighbours stay down. In trial-15, u_regs.request_address[6] ran from the
+# north channel down the channel east of port 2 to two repeaters in the
+# south strip under port 2, and back up to a counter-clear flop in the north
+# channel, 103.8 ps short of its slack at the clock tree.
+proc find_root {parents name} {
+  while {[dict get $parents $name] ne $name} {
+    set name [dict get $parents $name]
+  }
+  return $name
+}
+# internal nets count once
+proc chain_cost {insts} {
+  set names [lmap inst $insts {$inst getName}]
+  set cost 0
+  foreach inst $insts {
+    set point [corridor_point [lindex [$inst getITerms] 0]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name eq [$inst getName]
+            || ($other_name in $names && [string compare $other_name [$inst getName]] < 0)} {
+          continue
+        }
+        set cost [expr {$cost + [corridor_distance $point [corridor_point $other]]}]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set cost [expr {$cost + [corridor_distance $point \
+          [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]}]
+      }
+    }
+  }
+  return $cost
+}
+proc move_repeater_chains {} {
+  lassign $::corridor_band bottom top
+  lassign $::corridor_levels south north
+  set block [ord::get_db_block]
+  set last [expr {[llength $::corridor_edges] - 1}]
+
+  # repeaters below the partitions' tops, outside the west strip and the east column
+  set parents {}
+  foreach inst [$block getInsts] {
+    if {![signal_repeater $inst]} {
+      continue
+    }
+    lassign [corridor_point [lindex [$inst getITerms] 0]] x y
+    set column [corridor_column $x]
+    if {$y < $top && ($y <= $bottom || ($column >= 0 && $column < $last))} {
+      dict set parents [$inst getName] [$inst getName]
+    }
+  }
+
+  # chains joined by their nets
+  foreach name [dict keys $parents] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name ne $name && [dict exists $parents $other_name]} {
+          set root [find_root $parents $name]
+          set other_root [find_root $parents $other_name]
+          if {$root ne $other_root} {
+            dict set parents $other_root $root
+          }
+        }
+      }
+    }
+  }
+  set chains {}
+  foreach name [dict keys $parents] {
+    dict lappend chains [find_root $parents $name] $name
+  }
+
+  set moved 0
+  set gain 0
+  dict for {root members} $chains {
+    set insts [lmap name $members {$block findInst $name}]
+    set cost [chain_cost $insts]
+    set best {}
+    foreach level [list $south $north] {
+      set ::corridor_trial {}
+      foreach inst $insts {
+        lassign [corridor_point [lindex [$inst getITerms] 0]] x y
+        if {($level == $north && $y < $top) || ($level == $south && $y > $bottom)} {
+          dict set ::corridor_trial [$inst getName] [list $x $level]
+        }
+      }
+      set candidate [chain_cost $insts]
+      if {$candidate < $cost - $::corridor_gain_floor && ($best eq {} || $candidate < [lindex $best 1])} {
+        set best [list $::corridor_trial $candidate]
+      }
+    }
+    set ::corridor_trial {}
+    if {$best eq {}} {
+      continue
+    }
+    set gain [expr {$gain + $cost - [lindex $best 1]}]
+    dict for {name point} [lindex $best 0] {
+      set inst [$block findInst $name]
+      lassign [corridor_point [lindex [$inst getITerms] 0]] x y
+      lassign [$inst getLocation] lx ly
+      $inst setLocation $lx [expr {[lindex $point 1] - ($y - $ly)}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  return [list $moved $gain]
+}
+
 proc move_repeaters {} {
   set block [ord::get_db_block]
   set edges {}
@@ -231,29 +371,20 @@ proc move_repeaters {} {
   set ::corridor_edges $edges
   set ::corridor_band [list $bottom $top]
   set ::corridor_levels [list [expr {$bottom - [dbu 3.0]}] [expr {$top + [dbu 1.5]}]]
-  set gain_floor [dbu 10.0]
-  set moved 0
-  set gain 0
+  set ::corridor_gain_floor [dbu 10.0]
+  set gain_floor $::corridor_gain_floor
+  lassign [move_repeater_chains] in_chains gain
+  set moved $in_chains
   for {set pass 1} {$pass <= 3} {incr pass} {
     set moved_now 0
     foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {![regexp {^(BUF|INV)} [$master getName]] || [$inst isFixed]} {
+      if {![signal_repeater $inst]} {
         continue
       }
       set point [corridor_point [lindex [$inst getITerms] 0]]
       lassign $point x y
       set column [corridor_column $x]
       if {$y <= $bottom || $y >= $top || $column < 0 || $column >= [llength $edges] - 1} {
-        continue
-      }
-      set clock 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clock 1
-        }
-      }
-      if {$clock} {
         continue
       }
       set cost [corridor_cost $inst $point]
@@ -277,8 +408,8 @@ proc move_repeaters {} {
       break
     }
   }
-  puts [format "repeaters: %d moved to the north channel or the south strip, %.1f um of wire saved" \
-    $moved [expr {$gain / double([$block getDbUnitsPerMicron])}]]
+  puts [format "repeaters: %d moved to the north channel or the south strip (%d with their chains), %.1f um of wire saved" \
+    $moved $in_chains [expr {$gain / double([$block getDbUnitsPerMicron])}]]
   return $moved
 }
 # After each repair_design, the repeaters are moved and the same repair runs
@@ -310,6 +441,15 @@ proc move_repeaters_to_corridors {command args} {
   set ::moving_repeaters 0
 }
 trace add execution repair_design leave move_repeaters_to_corridors
+# Setup repair's new buffers stand on the same straight trees. The hold
+# repair's are left where they are, since a longer wire only adds to their
+# delay.
+proc move_setup_repeaters {command args} {
+  if {[file tail [info script]] in {place.tcl cts.tcl groute.tcl} && "-setup" in $command} {
+    move_repeaters_to_corridors $command
+  }
+}
+trace add execution repair_timing leave move_setup_repeaters
 
 # Slew is repaired again on the global routes of the nets that the first
 # repair at global route made. Its repeaters can stand only in the channels,
