@@ -679,6 +679,46 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - none
      - 0
      - 86,849 before the ECO (79%, partitions included)
+   * - trial-16
+     - ``tlc_port``
+     - 88eb29e
+     - detailed route, signed off (clean ``make -j3 signoff``)
+     - +25.4
+     - 0.00
+     - +4.8
+     - none
+     - 0
+     - 10,629.7 um2 of cells
+   * - trial-16
+     - ``privet_tlc``
+     - 88eb29e
+     - ECO, sign-off run failed ``levels`` (run beside the partition's)
+     - +13.6
+     - 0.00
+     - +4.1
+     - none
+     - 0
+     - as trial-15
+   * - trial-16a
+     - ``privet_tlc``
+     - b47f79f's chain move alone
+     - global route
+     - +35.2
+     - 0.00
+     - +14.9
+     - none (global route)
+     - not routed
+     - 86,746 (78%, partitions included)
+   * - trial-16e
+     - ``privet_tlc``
+     - b47f79f less the margins' tree figure (70 for 110)
+     - global route
+     - +64.3
+     - 0.00
+     - +15.5
+     - none (global route)
+     - not routed
+     - 86,729 (78%, partitions included)
 
 Records
 -------
@@ -712,3 +752,5 @@ Records
 ``trial-14.rst`` covers the first ``make signoff`` from a clean checkout with an empty build folder (both levels as in trial-13; ``SIGNOFF PASS tlc_port: 28 passed``, ``SIGNOFF OPEN privet_tlc`` with hold and slew open), the diagnosis of the top's stage margins with the partitions' pre-tree clock arrival modelled, and trial-14b, the ECO stage that adds hold delay cells and routes only the edited cells' nets, on trial-14's routed top.
 
 ``trial-15.rst`` covers the top rebuilt on trial-14's partition with repeaters moved out of the channels between partitions, a hold uncertainty on the partitions' clock pins for the views' early-derated clock path, and an ECO that routes every signal net again: its whole sign-off run passed every check of the layout and failed ``levels`` and ``record`` for its build folder, flat timing passes, and the stage margins still miss. Trial-15b is that ECO on trial-14's routed top.
+
+``trial-16.rst`` covers the clean ``make -j3 signoff`` of 88eb29e (``SIGNOFF PASS tlc_port: 28 passed``; the top's run failed ``levels`` because it ran beside the partition's), the top's RC against its own extraction, and trials 16a to 16e of the top's next flow judged at global route: repeater chains moved as one, the top's own RC, and margins from trial-16's losses.

@@ -8,11 +8,13 @@ Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 ro
 
 The pictures are the partition of the 1.6:1 outline after detailed routing and fill (trial-10), drawn by `make picture BLOCK=tlc_port PICTURE_STAGE=6_final PICTURE_LAYERS=OUTLINE:b8b8b8,M2:d8d8d8,M3:a8c4e8,M4:e8c890`, and the top of the same outline after detailed routing and its ECO (trial-15), drawn by `make picture BLOCK=privet_tlc PICTURE_STAGE=6_final`.
 
-The design as a whole is **not signed off**. The present flow files build the 1.6:1 outline: partitions of 85.968 x 229.23 um and a die of 423.52 x 262.83 um (1.61:1), channels with rows, a buffered clock spine at the top balanced to the partitions' own clock arrival, and a new top grid. Trial-14 (`runs/trial-14.rst`) is the first `make signoff` from a clean checkout (e53c4c7) with an empty build folder, in 4 hours on 12 threads: `SIGNOFF PASS tlc_port: 28 passed` (setup +25.4 ps, hold +4.8 ps) and `SIGNOFF OPEN privet_tlc`, open on hold at FF (-6.9 ps) and slew (17 pins). `runs/signoff.csv` is recorded from that run. Trial-15 (`runs/trial-15.rst`) rebuilt the top on trial-14's partition with the flow of 044b758: repeaters moved out of the channels between partitions, the partitions' input hold checks given the gap between their views and flat timing, and an ECO that adds hold delay cells and routes every signal net again. Its whole sign-off run passed every check of the layout (setup +13.6 ps, hold +4.1 ps, no slew miss, `drc`, `routing`, `lvs`, `clocks`) and failed `levels` and `record`, since the partition's own sign-off run was missing from that build folder and the recorded figures are trial-14's. With the partition's run made there (`SIGNOFF PASS tlc_port: 29 passed`), `--only levels,power,ir` on the top passed (193.8 mW, 1.04% drop), which leaves `record` alone. Flat timing passes at both corners there. The top's stage margins still miss. A clean `make signoff` of the present files, which runs the partition's sign-off before the top's and records both, has not been run. The open items are listed below. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
+The design as a whole is **not signed off**. The partition is: trial-16 (`runs/trial-16.rst`), `make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of 88eb29e with an empty build folder, ended in `SIGNOFF PASS tlc_port: 28 passed` (setup +25.4 ps, hold +4.8 ps). The same run built the top to the layout of trial-15, which passes every check of its own (setup +13.6 ps, hold +4.1 ps, no slew miss, `drc`, `routing`, `lvs`, `clocks`), and ended in `SIGNOFF FAIL privet_tlc: 28 passed; failed: levels`: under `make -j3` the top's sign-off run ran beside the partition's and found no judged partition GDS, and its power and drop leave the partitions out. The Makefile now orders the two runs. Flat timing, Vt mix, scan shift, four-state and the floorplan checks pass at both levels; the top's stage margins miss (76.2, 103.8 and 56.8 ps lost against 45, 40 and 20).
+
+The present commit changes the top's flow after trial-16, judged at global route only (trials 16a to 16e): repeater chains move as one out of the channels and the south strip, the top takes RC fitted to its own routed extraction, and its setup margins are 100, 110 and 65 ps from trial-16's losses. Global-route setup slack is +64.3 ps against +51.0 on the same area. No layout of these files has been routed or signed off. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/runs.rst` has the run table and records. Trial-6 is the rebuild of both levels by `make signoff THREADS=12` from an empty build folder, on the flow files of 8b17edd. Trial-7 is `make signoff THREADS=12` on trial-6's build folder (flow files of 8748944, partition bench of 0986322), which took the partition as routed and carried the top from global route to its whole sign-off run. Both are of the first outline. Trial-8 is the 1.6:1 outline: the partition by `make groute BLOCK=tlc_port` on the flow files of a9abe89, and the top in trials on the partition's tree-stage views, the last of them (8h) on the top files of the present commit. Trial-10 is the partition of the 1.6:1 outline rebuilt from an empty build folder by `make final BLOCK=tlc_port` on the flow files of 7b78a23, with `signoff run signoff/tlc_port.toml --record -j 8` on it. Trial-11 is the top on that partition's routed views by `make final BLOCK=privet_tlc ABSTRACT_FROM=6_final` on the flow files of 788d598, with `signoff run signoff/privet_tlc.toml` in two parts (`--only` every check but `drc`, and `--only drc`). Trial-13 is both levels in one build folder that started empty: the partition by `make final BLOCK=tlc_port THREADS=8` on be6453c and `make -j3 signoff THREADS=12` on 3a18c43 (the partition's sign-off run, recorded, and the project's checks), then the top's ECO and final stages by `make final BLOCK=privet_tlc` on 23c1e9f and the top's sign-off in parts on that commit. Trial-14 is `make signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of e53c4c7 with an empty build folder: both levels from synthesis to GDS, the project's checks and a whole sign-off run of each level, recorded in `runs/signoff.csv`. Trial-15 is the top alone, rebuilt by `make route` and `make final BLOCK=privet_tlc ABSTRACT_FROM=6_final` on 044b758 in trial-14's build folder, with a whole `signoff run signoff/privet_tlc.toml -j 8` (not recorded) and the top's project checks. Figures that rest on the SRAM views, which are typical only, or on the partition's tree-stage views, are estimates.
+Figures come from the runs named in the last column; `runs/runs.rst` has the run table and records. Trial-6 is the rebuild of both levels by `make signoff THREADS=12` from an empty build folder, on the flow files of 8b17edd. Trial-7 is `make signoff THREADS=12` on trial-6's build folder (flow files of 8748944, partition bench of 0986322), which took the partition as routed and carried the top from global route to its whole sign-off run. Both are of the first outline. Trial-8 is the 1.6:1 outline: the partition by `make groute BLOCK=tlc_port` on the flow files of a9abe89, and the top in trials on the partition's tree-stage views, the last of them (8h) on the top files of the present commit. Trial-10 is the partition of the 1.6:1 outline rebuilt from an empty build folder by `make final BLOCK=tlc_port` on the flow files of 7b78a23, with `signoff run signoff/tlc_port.toml --record -j 8` on it. Trial-11 is the top on that partition's routed views by `make final BLOCK=privet_tlc ABSTRACT_FROM=6_final` on the flow files of 788d598, with `signoff run signoff/privet_tlc.toml` in two parts (`--only` every check but `drc`, and `--only drc`). Trial-13 is both levels in one build folder that started empty: the partition by `make final BLOCK=tlc_port THREADS=8` on be6453c and `make -j3 signoff THREADS=12` on 3a18c43 (the partition's sign-off run, recorded, and the project's checks), then the top's ECO and final stages by `make final BLOCK=privet_tlc` on 23c1e9f and the top's sign-off in parts on that commit. Trial-14 is `make signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of e53c4c7 with an empty build folder: both levels from synthesis to GDS, the project's checks and a whole sign-off run of each level, recorded in `runs/signoff.csv`. Trial-16 is `make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of 88eb29e with an empty build folder; its top equals trial-15's. Trial-15 is the top alone, rebuilt by `make route` and `make final BLOCK=privet_tlc ABSTRACT_FROM=6_final` on 044b758 in trial-14's build folder, with a whole `signoff run signoff/privet_tlc.toml -j 8` (not recorded) and the top's project checks. Figures that rest on the SRAM views, which are typical only, or on the partition's tree-stage views, are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -35,7 +37,7 @@ Figures come from the runs named in the last column; `runs/runs.rst` has the run
 | line and branch coverage | 90% each | partition 99.5% and 98.5%, top 99.6% and 99.2% | trial-14 sign-off runs; CI fails under 90% |
 | SLVT share | at most 32% of cells | partition 0.6% of 67,215 cells (trial-14), top 0.6% of 33,032 cells after the ECO (trial-15) | `make check-vt` |
 | RC correlation, routed partition | total within 5%, M2 to M6 within 10% | total 0.8%, worst layer M2 at 6.0% | `make rc-correlation`, trial-14 |
-| stage setup margins | each stage's margin covers what its worst 1% lose by sign-off | partition met: placement 110 ps against up to 94.8 ps, tree 75 against 61.8, global route 60 against 40.3, route 10 against 0 (trial-14). Top not met: placement 45 against 76.2, tree 40 against 103.8, global route 20 against 56.8, route 10 against 0 (trial-15; trial-14 had 228.1, 113.8 and 71.2) | `make stage-margins` |
+| stage setup margins | each stage's margin covers what its worst 1% lose by sign-off | partition met: placement 110 ps against up to 94.8 ps, tree 75 against 61.8, global route 60 against 40.3, route 10 against 0 (trial-16). Top not met: placement 45 against 76.2, tree 40 against 103.8, global route 20 against 56.8, route 10 against 0 (trial-16, as trial-15); the present margins of 100, 110 and 65 are not yet measured on a routed top | `make stage-margins` |
 | flat timing across the hierarchy | both levels' netlists and parasitics in one timer, SS and FF | met: setup +13.6 ps inside the top and +97.3 ps across a partition's edge; hold +4.8 ps inside the top and +7.7 ps across a partition's edge at FF (trial-14 had -7.8 ps across the edge) | `make flat-timing`, trial-15 |
 | four-state simulation | no unknown control output after reset | both levels pass | `make four-state`, trial-14 |
 | scan shift simulation | every chain shifts | partition 8 of 8 chains, top 9 of 9 chains through the partitions, both routed | `scripts/scan_shift_sim`, trial-14 |
@@ -46,8 +48,8 @@ Closed: the specification, interface document and review table (R1 to R15, S1 to
 
 Open, listed here (`runs/trial-15.rst` and `runs/trial-14.rst` have the causes); `signoff/pending` is empty, since trial-15's layout passed every item that was pending:
 
-* The top's sign-off from one run: trial-15's whole run failed `levels` (the partition's own sign-off run was not in its build folder) and `record` (the figures recorded are trial-14's). `levels`, `power` and `ir` passed in a partial run once the partition's run was made; `record` needs a `--record` run. A clean `make signoff` runs the partition's sign-off before the top's and records both.
-* The top's stage margins: the tree loses up to 103.8 ps against its 40 ps margin, global route 56.8 against 20 and placement 76.2 against 45, on the registers' counter-clear bits and the log's overflow counts. Their routed paths loop from the channel east of port 2 through repeaters in the south strip and back up, which the estimate before routing does not see: the legalizer put those repeaters under the partition for tree points over it, and the moving of repeaters treats only the channels. The margins were not raised.
+* The top's sign-off from one run: trial-16's top run failed `levels` because `make -j3` ran it beside the partition's run, and its power (13.6 mW) and drop left the partitions out. After the partition's run, `signoff run signoff/privet_tlc.toml --only levels,power,ir --record` on the same build passed (193.8 mW, 1.04% drop, estimates) and wrote that power into `runs/signoff.csv`, which otherwise holds trial-16's recorded figures. The Makefile now runs the top's sign-off after the partition's. The next clean `make signoff` also carries the top's new flow (above), which has not been routed.
+* The top's stage margins: in trial-16 the tree lost up to 103.8 ps against its 40 ps margin, global route 56.8 against 20 and placement 76.2 against 45. The counter-clear loop through the south strip is gone at global route with the chains moved as one (trial-16a). The margins are now 100, 110 and 65 ps. What is left unexplained is the tree's loss on the bridge's acknowledge (83.5 ps to global route in trial-16e), beyond the 71 ps of skew that the tree leaves between the east column and the west strip.
 * The top's clock-pin slew is 56.3 ps at TT against 60 in trial-15 (52.3 in trial-14).
 * The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reached up to 720 ps of slew at SS in trial-14. Sign-off does not judge them, since the partition's views carry no slew limit, and the flow's repair does not see them either; OpenSTA takes no `set_max_transition` on a pin (STA-0100), so the limit cannot come from the top's constraints.
 * The ECO's detailed route now covers every signal net at the top (about 55 minutes on 10 threads), because routing only the edited cells' nets stopped three times with DRT-1231 on one log flop's scan input. The partition's ECO, with the local reroute, takes the whole die's first pass too, and the partition signs off without it.
