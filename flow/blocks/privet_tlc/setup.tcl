@@ -198,24 +198,12 @@ proc corridor_point {iterm} {
   set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# one cell's share, with the cell at the point given
 proc corridor_cost {inst point} {
-  set cost 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        set cost [expr {$cost + [corridor_distance $point [corridor_point $other]]}]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      set cost [expr {$cost + [corridor_distance $point \
-        [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]}]
-    }
-  }
+  set saved $::corridor_trial
+  set ::corridor_trial [dict create [$inst getName] $point]
+  set cost [chain_cost [list $inst]]
+  set ::corridor_trial $saved
   return $cost
 }
 set corridor_trial {}
