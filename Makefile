@@ -69,10 +69,12 @@ tech: $(TECH)
 # that hash changes, so its date stands for the content.
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
+# Two makes may check one stamp at once under make signoff, so each writes
+# its own temporary file.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(strip $(2))"; sha256sum $(sort $(filter-out FORCE,$(1))); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo "$(strip $(2))"; sha256sum $(sort $(filter-out FORCE,$(1))); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 define openroad
@@ -264,20 +266,30 @@ four-state-bad:
 
 # Sign-off rebuilds both levels to GDS, the top on the routed partition's
 # views, then runs the project's checks, each routed-level check once more on
-# its bad input (where it must fail), and the command on each level. Each
-# step runs even when one before it fails (make -k), and make signoff fails
-# if any did. SIGNOFF_FLAGS passes options to the command, e.g.
-# "--record -j 12".
+# its bad input (where it must fail), and the command on each level. Once the
+# partition is final, its checks and its sign-off run go beside the top's
+# build, which reads only the partition's final outputs and views; the top's
+# checks follow its final stage, and its run the partition's run as well.
+# Each step runs even when one before it fails (make -k), and make signoff
+# fails if any did. SIGNOFF_FLAGS passes options to the command on both
+# levels, e.g. "--record -j 12"; SIGNOFF_FLAGS_tlc_port or
+# SIGNOFF_FLAGS_privet_tlc to one of them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := scan-shift-tlc_port scan-shift-privet_tlc four-state check-vt-tlc_port \
-  check-vt-privet_tlc rc-correlation stage-margins-tlc_port stage-margins-privet_tlc flat-timing \
-  check-vt-bad stage-margins-bad rc-correlation-bad flat-timing-bad check-floorplan-tlc_port \
-  check-floorplan-privet_tlc check-floorplan-channel-bad signoff-run-tlc_port signoff-run-privet_tlc
+SIGNOFF_FLAGS_tlc_port ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_privet_tlc ?= $(SIGNOFF_FLAGS)
+SIGNOFF_STEPS_tlc_port := scan-shift-tlc_port four-state check-vt-tlc_port rc-correlation \
+  stage-margins-tlc_port check-vt-bad stage-margins-bad rc-correlation-bad check-floorplan-tlc_port \
+  signoff-run-tlc_port
+SIGNOFF_STEPS_privet_tlc := scan-shift-privet_tlc check-vt-privet_tlc stage-margins-privet_tlc flat-timing \
+  flat-timing-bad check-floorplan-privet_tlc check-floorplan-channel-bad signoff-run-privet_tlc
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_tlc_port) $(SIGNOFF_STEPS_privet_tlc)
+# Given by make signoff, so that the top's steps wait for its final stage.
+SIGNOFF_TOP ?=
+$(SIGNOFF_STEPS_privet_tlc): $(SIGNOFF_TOP)
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
 	$(MAKE) final BLOCK=tlc_port ABSTRACT_FROM=6_final
-	$(MAKE) final BLOCK=privet_tlc ABSTRACT_FROM=6_final
-	$(MAKE) -k $(SIGNOFF_STEPS) ABSTRACT_FROM=6_final
+	$(MAKE) -k $(SIGNOFF_STEPS) ABSTRACT_FROM=6_final SIGNOFF_TOP=build/privet_tlc/6_final.odb
 
 scan-shift-tlc_port:
 	scripts/scan_shift_sim tlc_port build/tlc_port/6_final.odb build/tlc_port/reports/scan_chains.txt
@@ -292,7 +304,7 @@ check-vt-$(1):
 stage-margins-$(1):
 	$$(MAKE) stage-margins BLOCK=$(1)
 signoff-run-$(1):
-	signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS)
+	signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS_$(1))
 endef
 # The top's run takes the partition's own run (levels, power, ir), so a
 # parallel make must finish that first.
