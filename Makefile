@@ -282,10 +282,13 @@ SIGNOFF_STEPS_tlc_port := scan-shift-tlc_port four-state check-vt-tlc_port rc-co
   signoff-run-tlc_port
 SIGNOFF_STEPS_privet_tlc := scan-shift-privet_tlc check-vt-privet_tlc stage-margins-privet_tlc flat-timing \
   flat-timing-bad check-floorplan-privet_tlc check-floorplan-channel-bad signoff-run-privet_tlc
-SIGNOFF_STEPS := $(SIGNOFF_STEPS_tlc_port) $(SIGNOFF_STEPS_privet_tlc)
-# Given by make signoff, so that the top's steps wait for its final stage.
+# The top's steps come first, so that make -j starts the top's build at once
+# and runs the partition's steps in the slots beside it.
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_privet_tlc) $(SIGNOFF_STEPS_tlc_port)
+# Given by make signoff, so that the top's steps, and the netlists of the
+# placed levels that flat-timing-bad takes, wait for the top's final stage.
 SIGNOFF_TOP ?=
-$(SIGNOFF_STEPS_privet_tlc): $(SIGNOFF_TOP)
+$(SIGNOFF_STEPS_privet_tlc) placed-netlists: $(SIGNOFF_TOP)
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
 	$(MAKE) final BLOCK=tlc_port ABSTRACT_FROM=6_final
