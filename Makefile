@@ -282,17 +282,20 @@ SIGNOFF_STEPS_tlc_port := scan-shift-tlc_port four-state check-vt-tlc_port rc-co
   signoff-run-tlc_port
 SIGNOFF_STEPS_privet_tlc := scan-shift-privet_tlc check-vt-privet_tlc stage-margins-privet_tlc flat-timing \
   flat-timing-bad check-floorplan-privet_tlc check-floorplan-channel-bad signoff-run-privet_tlc
-# The top's steps come first, so that make -j starts the top's build at once
-# and runs the partition's steps in the slots beside it.
-SIGNOFF_STEPS := $(SIGNOFF_STEPS_privet_tlc) $(SIGNOFF_STEPS_tlc_port)
+# The top's build is one job of its own, named first, so that make -j starts
+# it at once and keeps its slot while the partition's steps share the others;
+# as a chain of stamps and stages in this make, it waited for free slots.
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_tlc_port) $(SIGNOFF_STEPS_privet_tlc)
 # Given by make signoff, so that the top's steps, and the netlists of the
 # placed levels that flat-timing-bad takes, wait for the top's final stage.
 SIGNOFF_TOP ?=
 $(SIGNOFF_STEPS_privet_tlc) placed-netlists: $(SIGNOFF_TOP)
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-top-final $(SIGNOFF_STEPS)
 signoff:
 	$(MAKE) final BLOCK=tlc_port ABSTRACT_FROM=6_final
-	$(MAKE) -k $(SIGNOFF_STEPS) ABSTRACT_FROM=6_final SIGNOFF_TOP=build/privet_tlc/6_final.odb
+	$(MAKE) -k signoff-top-final $(SIGNOFF_STEPS) ABSTRACT_FROM=6_final SIGNOFF_TOP=signoff-top-final
+signoff-top-final:
+	$(MAKE) final BLOCK=privet_tlc ABSTRACT_FROM=6_final
 
 scan-shift-tlc_port:
 	scripts/scan_shift_sim tlc_port build/tlc_port/6_final.odb build/tlc_port/reports/scan_chains.txt
