@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] .. lib flow.tcl]
 #    makes the worst hold slack or the total hold miss worse is taken back.
 # 2. Slew and hold are repaired with new or larger cells: the driver of each
 #    pin over the slew limit (less a margin) on the extracted wires is sized
-#    up, and the hold misses get delay cells. Every cell that was there is
+#    up, a net whose loads are still over it is split by a buffer halfway
+#    along its way, and the hold misses get delay cells. Every cell that was there is
 #    locked while the new and resized ones are legalized, and only the nets
 #    on those cells lose their wires and are routed again.
 # The extraction runs in a session of its own, which only writes the SPEF.
@@ -200,6 +201,130 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# Slew misses that sizing leaves: a net whose driver has no larger size, or
+# whose wire is too long for any, is split by a buffer halfway along the way
+# the router can take, which drives the loads over the limit. In trial-17 the
+# bridge's result registers in the north channel drove the west strip's
+# gates through some 210 um of wire from BUFx16f and BUFx24 repeaters, and
+# eight inputs kept up to 420.7 ps against 320 after three rounds of sizing.
+# No horizontal layer crosses a partition, so between two points beside
+# different partitions the way runs through the north channel or the south
+# strip, whichever is shorter, as the top's repeater moves count it.
+proc eco_partition_corridors {} {
+  set edges {}
+  set band {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::partitions} {
+      set box [$inst getBBox]
+      lappend edges [$box xMax]
+      set band [list [$box yMin] [$box yMax]]
+    }
+  }
+  return [list [lsort -integer $edges] $band]
+}
+proc eco_column {edges x} {
+  set column -1
+  foreach edge $edges {
+    if {$x >= $edge} {
+      incr column
+    }
+  }
+  return $column
+}
+# the corners of the way from a to b, both points {x y} in database units
+proc eco_way {a b} {
+  lassign $a xa ya
+  lassign $b xb yb
+  lassign [eco_partition_corridors] edges band
+  if {$band ne {}} {
+    lassign $band bottom top
+    set inside_a [expr {$ya > $bottom && $ya < $top}]
+    set inside_b [expr {$yb > $bottom && $yb < $top}]
+    if {$inside_a && $inside_b && [eco_column $edges $xa] != [eco_column $edges $xb]} {
+      set north [expr {$top + [dbu 1.5]}]
+      set south [expr {$bottom - [dbu 3.0]}]
+      set level [expr {abs($ya - $north) + abs($yb - $north) <= abs($ya - $south) + abs($yb - $south)
+                       ? $north : $south}]
+      return [list $a [list $xa $level] [list $xb $level] $b]
+    }
+    if {$inside_a} {
+      # down or up a channel first, then along the row of b
+      return [list $a [list $xa $yb] $b]
+    }
+  }
+  return [list $a [list $xb $ya] $b]
+}
+proc eco_halfway {a b} {
+  set way [eco_way $a $b]
+  set length 0
+  foreach p [lrange $way 0 end-1] q [lrange $way 1 end] {
+    set length [expr {$length + abs([lindex $q 0] - [lindex $p 0]) + abs([lindex $q 1] - [lindex $p 1])}]
+  }
+  set left [expr {$length / 2}]
+  foreach p [lrange $way 0 end-1] q [lrange $way 1 end] {
+    lassign $p px py
+    lassign $q qx qy
+    set step [expr {abs($qx - $px) + abs($qy - $py)}]
+    if {$step >= $left && $step > 0} {
+      set f [expr {double($left) / $step}]
+      return [list [expr {round($px + $f * ($qx - $px))}] [expr {round($py + $f * ($qy - $py))}]]
+    }
+    set left [expr {$left - $step}]
+  }
+  return $b
+}
+proc eco_pin_point {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set slew_buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
+set violators [file join $report_dir 5_eco_slew_split.rpt]
+set_max_transition [expr {$slew_limit_ps - $slew_margin_ps}] [current_design]
+report_check_types -max_slew -violators > $violators
+set_max_transition $slew_limit_ps [current_design]
+set split_loads [dict create]
+set stream [open $violators]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  # ports and the partitions' pins are left out, as in the sizing above
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq {} || [get_property $pin direction] ne "input"
+      || [get_property [get_cells -of_objects $pin] ref_name] in $partitions} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq {} || [get_property [get_cells -of_objects $driver] ref_name] in $partitions} {
+    continue
+  }
+  dict lappend split_loads [get_full_name $net] $pin_name
+}
+close $stream
+set split 0
+foreach net_name [dict keys $split_loads] {
+  set loads [lsort -unique [dict get $split_loads $net_name]]
+  set net [get_nets $net_name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [eco_pin_point [get_pins $load]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set target [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  lassign [eco_halfway [eco_pin_point $driver] $target] x y
+  incr split
+  insert_buffer -buffer_cell $slew_buffer_cell -net $net -load_pins [get_pins $loads] \
+    -location [list [expr {$x / double([dbu 1.0])}] [expr {$y / double([dbu 1.0])}]] \
+    -buffer_name eco_slew_buffer_$split -net_name eco_slew_net_$split
+  puts [format "eco: %s split for %d loads over the limit less %d ps, buffer at (%.2f, %.2f)" \
+    $net_name [llength $loads] $slew_margin_ps [expr {$x / double([dbu 1.0])}] [expr {$y / double([dbu 1.0])}]]
+}
+puts "eco: $split nets split by a buffer for slew"
 
 repair_hold
 puts [format "eco: after the edits, setup %.1f ps, hold %.1f ps" [worst setup] [worst hold]]
