@@ -202,15 +202,27 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# Slew misses that sizing leaves: a net whose driver has no larger size, or
-# whose wire is too long for any, is split by a buffer halfway along the way
-# the router can take, which drives the loads over the limit. In trial-17 the
-# bridge's result registers in the north channel drove the west strip's
-# gates through some 210 um of wire from BUFx16f and BUFx24 repeaters, and
-# eight inputs kept up to 420.7 ps against 320 after three rounds of sizing.
-# No horizontal layer crosses a partition, so between two points beside
-# different partitions the way runs through the north channel or the south
-# strip, whichever is shorter, as the top's repeater moves count it.
+# Long wires that sizing cannot carry: a load whose way from its driver is
+# longer than eco_split_um and whose slew is over the limit less
+# eco_split_margin_ps after sizing is driven by a buffer halfway along the
+# way the router can take. In trial-17 the bridge's result registers in the
+# north channel drove the west strip's gates through some 210 um of wire
+# from BUFx16f and BUFx24 repeaters; eight inputs kept up to 420.7 ps
+# against 320 after three rounds of sizing, and once those were split and
+# every signal net routed again, two of their neighbours rose from 273.0
+# and 275.5 ps to 417.1 and 350.2 ps on new wires. The margin is therefore
+# global route's own (slew repaired to 75% of the limit), and the length
+# keeps the split to wires, where a buffer halfway also shortens the delay,
+# away from short nets whose slew comes from their load. No horizontal layer
+# crosses a partition, so between two points beside different partitions
+# the way runs through the north channel or the south strip, whichever is
+# shorter, as the top's repeater moves count it.
+if {![info exists eco_split_um]} {
+  set eco_split_um 100.0
+}
+if {![info exists eco_split_margin_ps]} {
+  set eco_split_margin_ps 80
+}
 proc eco_partition_corridors {} {
   set edges {}
   set band {}
@@ -280,7 +292,7 @@ proc eco_pin_point {pin} {
 }
 set slew_buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
 set violators [file join $report_dir 5_eco_slew_split.rpt]
-set_max_transition [expr {$slew_limit_ps - $slew_margin_ps}] [current_design]
+set_max_transition [expr {$slew_limit_ps - $eco_split_margin_ps}] [current_design]
 report_check_types -max_slew -violators > $violators
 set_max_transition $slew_limit_ps [current_design]
 set split_loads [dict create]
@@ -298,6 +310,14 @@ while {[gets $stream line] >= 0} {
   set net [get_nets -of_objects $pin]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {$driver eq {} || [get_property [get_cells -of_objects $driver] ref_name] in $partitions} {
+    continue
+  }
+  set way [eco_way [eco_pin_point $driver] [eco_pin_point $pin]]
+  set length 0
+  foreach p [lrange $way 0 end-1] q [lrange $way 1 end] {
+    set length [expr {$length + abs([lindex $q 0] - [lindex $p 0]) + abs([lindex $q 1] - [lindex $p 1])}]
+  }
+  if {$length <= [dbu $eco_split_um]} {
     continue
   }
   dict lappend split_loads [get_full_name $net] $pin_name
@@ -322,7 +342,7 @@ foreach net_name [dict keys $split_loads] {
     -location [list [expr {$x / double([dbu 1.0])}] [expr {$y / double([dbu 1.0])}]] \
     -buffer_name eco_slew_buffer_$split -net_name eco_slew_net_$split
   puts [format "eco: %s split for %d loads over the limit less %d ps, buffer at (%.2f, %.2f)" \
-    $net_name [llength $loads] $slew_margin_ps [expr {$x / double([dbu 1.0])}] [expr {$y / double([dbu 1.0])}]]
+    $net_name [llength $loads] $eco_split_margin_ps [expr {$x / double([dbu 1.0])}] [expr {$y / double([dbu 1.0])}]]
 }
 puts "eco: $split nets split by a buffer for slew"
 
