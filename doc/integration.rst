@@ -3,14 +3,41 @@ Privet-TLC integration notes
 
 Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 root ports. It is delivered as one hard block, ``privet_tlc``, of 423.52 x 262.83 um (1.61:1, long side south, 111,315 um2) on the ASAP7 kit. The partition ``tlc_port`` is placed four times along the south edge as ``u_port0`` to ``u_port3``, west to east. The header log stands in an east column below the monitor's keep-out, and the register bridge in a strip along the west edge. The core clock runs at 1.0 GHz at SS (0.63 V, 100 C) and the register clock at 100 MHz. The server processor has eight x16 root ports and places the block twice.
 
-The block is not signed off. On the present outline the partition is routed and signed off (trial-10, and again in trial-13 with its present margins). The top has not been signed off on this outline. Each figure below names its run, and figures from trial-7 and earlier belong to the first outline of 433.296 x 255.0 um. Behaviour at the ports and registers is given in the interface document (Privet-TLC interfaces).
+The block is not signed off. In trial-17 the partition signed off, also under ``signoff run --release``, and the top passed every check but one: four inputs in the west strip are over the slew limit (``runs/trial-17.rst``). The hand-off views have not been written from that run, since the top is not the one to hand over. Each figure below names its run. Trial-17 is ``make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"`` on a clean checkout of 1da966b with an empty build folder, started again in that folder on two later commits; figures from trial-7 and earlier belong to the first outline of 433.296 x 255.0 um. Behaviour at the ports and registers is given in the interface document (Privet-TLC interfaces).
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/tlc_port`` and ``build/handoff/privet_tlc`` from the final databases that ``make signoff`` left, and rebuilds nothing. The chip places ``privet_tlc`` and needs only its folder; the partition's folder serves a flat timing run of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it holds
+   * - ``BLOCK.gds``
+     - the layout, with the standard cells' and, at the top, the partition's layout merged in; the kit's SRAMs (``fakeregfile_128x64``, ``fakeram_256x128``) have no layout and stay as empty cells of their names, to be replaced by the chip's memories
+   * - ``BLOCK.lef``
+     - the abstract: outline, pins, obstructions on every layer the block uses
+   * - ``BLOCK_SS.lib``, ``BLOCK_TT.lib``, ``BLOCK_FF.lib``
+     - timing models from the extracted layout, one corner an OpenROAD session, written without input drivers
+   * - ``BLOCK.v``
+     - the final netlist, without taps, fillers and decaps
+   * - ``BLOCK.spef``
+     - the extracted parasitics; the kit has one set of extraction rules, so one SPEF serves SS, TT and FF
+   * - ``BLOCK.func.sdc``, ``BLOCK.shift.sdc``
+     - the constraints of each mode as the netlist sees them, written after the SPEF is read, in ps and fF
+   * - ``manifest.txt``
+     - the commit, the make command, the database's sha256, the partition views read, and each file's sha256
+
+The manifest names the commit and whether the working tree was clean. A view whose sha256 differs from its manifest line is not the one that was signed off.
 
 Clocks
 ------
 
 ``clk`` (1.000 ns in the ``func`` mode) enters on the west edge level with the north channel. A spine of BUFx12f repeaters carries it along the north channel to the four partitions and down the channel east of port 3 to the east column. ``csr_clk`` (10.000 ns) enters lower on the same edge and clocks the register side of the bridge and scan chain 8. The ``shift`` mode times both clocks at 10.000 ns. The constraints take 30 ps of setup and 8 ps of hold uncertainty on each clock, and jitter or skew that the chip adds beyond that is not covered.
 
-Each port budget counts from the mean arrival of the port's clock at the registers of the block, at each corner, and not from the clock pin. A chip register that launches into the block or captures from it is taken to be clocked at that mean arrival, and any difference comes out of the budget. On the routed top the mean arrival at its ``clk`` registers is 0.622 ns after the pin at SS, 0.475 ns at TT and 0.390 ns at FF, and at its ``csr_clk`` registers 0.146, 0.110 and 0.090 ns (trial-11). ``make views`` writes the mean arrival for each corner beside the Liberty views.
+Each port budget counts from the mean arrival of the port's clock at the registers of the block, at each corner, and not from the clock pin. A chip register that launches into the block or captures from it is taken to be clocked at that mean arrival, and any difference comes out of the budget. On the routed top of trial-17 the mean arrival at its ``clk`` registers is 0.620 ns after the pin at SS, 0.474 ns at TT and 0.390 ns at FF, and at its ``csr_clk`` registers 0.147, 0.111 and 0.090 ns. Sign-off records these for each clock and corner. ``make views`` writes the mean arrival for each corner beside the Liberty views.
 
 ``csr_clk`` has no frequency or phase relation to ``clk``. The only signals that cross between the clocks are the bridge's request and acknowledge levels, each through a two-flop synchronizer, and the held address, write data and read data that they qualify. Each path between the clocks is bounded by one core period without clock latency and has no hold check. The chip need not relate or balance the two clocks. A register access takes about five ``csr_clk`` cycles.
 
@@ -194,15 +221,15 @@ The static IR-drop limit of 3% per rail is shared as 1.0% in the partition and 2
      - VSS
      - run
    * - partition, routed
-     - 1.0%
-     - 0.48%
-     - 0.55%
-     - trial-10
-   * - top, present grid, routed
+     - 1.0% (6.3 mV)
+     - 0.48% (3.04 mV)
+     - 0.55% (3.45 mV)
+     - trial-17
+   * - top with the four partitions' currents, routed
      - 2.0% (12.6 mV)
+     - 1.04% (6.54 mV)
      - 1.04% (6.53 mV)
-     - 1.03% (6.52 mV)
-     - trial-11
+     - trial-17
    * - top, first grid, routed
      - 2.0%
      - 3.32%
@@ -210,24 +237,18 @@ The static IR-drop limit of 3% per rail is shared as 1.0% in the partition and 2
      - trial-7, first outline
 
 
-.. list-table:: power at SS (estimates)
+.. list-table:: power at SS on the sustained workload (estimates)
    :header-rows: 1
 
    * - figure
      - value
      - run
-   * - one partition at the sustained workload
-     - 45.26 mW, 71.8 mA a rail
-     - trial-6 and trial-7, first outline
-   * - whole block at the sustained workload
-     - 193.3 mW
-     - trial-11
-   * - whole block, the partitions at trial-7's figure and the top's cells at the tool's default activity
-     - 201.0 mW
-     - trial-8e
-   * - one partition on the present outline
-     - 45.06 mW
-     - trial-10
+   * - one partition
+     - 45.05 mW, 71.5 mA a rail at 0.63 V
+     - trial-17
+   * - whole block, the four partitions included
+     - 193.8 mW
+     - trial-17
 
 These figures are estimates, because the SRAM views are typical only. Sign-off counts each macro at its Liberty power plus 1.5 mW for each of the 16 ``fakeregfile_128x64`` and 3 mW for each of the two ``fakeram_256x128``. The regfile view alone gives about 5.5 mW at full clock activity, so the macro current is overstated. The sustained workload drives two TLP starts on each beat of each port.
 
@@ -244,11 +265,11 @@ Scan and test mode
    * - 0 to 7
      - ``clk``
      - ``scan_in[k]``, chain k of ``u_port0`` to ``u_port3``, the top's ``clk`` flops, ``scan_out[k]``
-     - 7,515 to 7,520 (trial-7, first outline), of which 1,726 or 1,727 in each partition (trial-10)
+     - 7,515 to 7,520: 1,726 or 1,727 in each partition and 611 or 612 of the top's flops (trial-17)
    * - 8
      - ``csr_clk``
      - the ``csr_clk`` flops alone
-     - 70 (trial-7)
+     - 70 (trial-17)
 
 The chip must hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. With ``scan_en`` at 1, each scan flop takes its scan input and each clock gate is enabled through its test enable. With ``scan_mode`` at 1 the reset synchronizers are bypassed and the reset pins act directly on the reset registers. The tester must hold both reset pins steady while it shifts. The shift mode times both clocks at 10 ns and the reset pins at half that period. The flops are SDFH scan flops, whose only output is inverted, and a chain therefore inverts at each flop that it passes. The synchronizer flops are the only flops outside the chains.
 
@@ -293,11 +314,12 @@ The keep-out turns with the copy, and a mirrored copy needs the monitor in its n
 What was not checked
 --------------------
 
-* The top is not signed off on the present outline. The partition is (trial-10, trial-13). The routed top of trial-13, after its ECO, misses hold at FF by 6.9 ps at 4 endpoints and has 17 pins over the slew limit (worst 367.5 ps); it meets setup (+17.5 ps), clock-pin slew (52.3 ps at TT) and port-register skew, and its routing and LVS checks pass. DRC was run on trial-11's top, not on trial-13's.
-* Flat timing of both routed levels (trial-13) meets setup and misses hold at FF by 7.8 ps across a partition's edge (``g_port_reset[2].reset_copy`` into ``u_port2/reset``).
+* The top is not signed off. In trial-17 it failed ``electrical`` alone: four inputs of gates in the west strip read up to 417.1 ps of slew at SS against 320. Its setup (+46.3 ps), hold (+5.3 ps), clocks, routing, DRC (233 of the die's 1,161 windows) and LVS passed, and so did flat timing of both routed levels (hold +8.8 ps across a partition's edge at FF).
+* ``make handoff`` wrote the partition's views from its signed-off database in an earlier build (trial-14). The top's hand-off views have not been written from a signed-off top.
 * No run covers a mirrored copy, and sign-off has fed the top only at the R0 bump points.
-* ``make handoff`` has written the partition's views from its signed-off database. The top's hand-off views have not been written.
+* The partitions' configuration inputs (``cfg_tick_div``, ``cfg_timeout``) are long nets from the registers across the die, and their slew at the partitions' pins reached up to 704.7 ps at SS on trial-17's routed top before its ECO. The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges those pins. Flat timing, which times both levels' netlists and parasitics together, covers the paths behind them. The inputs are static in operation, written only through the register port.
 * Power and IR-drop figures rest on typical-only SRAM views.
 * The drop in the chip's bumps, package and grid has no share and has not been modelled.
-* Only scan shift has been simulated (partition chains in trial-10, top chains in trial-11). The repository holds no test patterns and no fault-coverage figure.
+* Only scan shift has been simulated (every chain of both levels, routed, in trial-17). The repository holds no test patterns and no fault-coverage figure.
 * The shortest assertion of either reset is not stated.
+* The SRAMs are the kit's stand-ins, with a typical view only and no layout; paths through them are estimates.

@@ -343,7 +343,7 @@ Stages. Each stage is one script in ``flow/stages`` that reads the database of t
      - detailed route, antenna check (the kit has no antenna rules)
    * - ``5_eco``
      - ``eco.tcl``
-     - extracts the routed layout in a session of its own, which writes only the SPEF; then, on that SPEF, swaps the cells of failing setup paths for their SLVT twins with the same footprint (a swap that worsens hold is taken back), sizes up the driver of each pin within 10 ps of the slew limit at SS, adds hold delay cells, legalizes only the new and resized cells, each with two free sites either side, with every other cell locked, and routes again the nets on them and the signal nets of the cells beside them (``eco_reroute edited``, the default) or every signal net on its global route, the clock nets keeping their wires (``eco_reroute signal``). A block's setup can turn the cell edits off (``eco_cell_edits 0``). The top routes every signal net again: routing the edited cells' nets alone stopped three times on one log flop's scan input with no access point (DRT-1231, trial-14b and trial-15). The top's final stage takes it; the partition's takes its detailed route unless ``FINAL_FROM=5_eco`` is given
+     - extracts the routed layout in a session of its own, which writes only the SPEF; then, on that SPEF, swaps the cells of failing setup paths for their SLVT twins with the same footprint (a swap that worsens hold is taken back), sizes up the driver of each pin within 10 ps of the slew limit at SS, splits a net whose loads stay over it by a buffer halfway along the way the router can take (through the north channel or the south strip between two partitions' sides), adds hold delay cells, legalizes only the new and resized cells, each with two free sites either side, with every other cell locked, and routes again the nets on them and the signal nets of the cells beside them (``eco_reroute edited``, the default) or every signal net on its global route, the clock nets keeping their wires (``eco_reroute signal``). A block's setup can turn the cell edits off (``eco_cell_edits 0``). The top routes every signal net again: routing the edited cells' nets alone stopped three times on one log flop's scan input with no access point (DRT-1231, trial-14b and trial-15). The top's final stage takes it; the partition's takes its detailed route unless ``FINAL_FROM=5_eco`` is given
    * - ``6_final``
      - ``final.tcl``
      - fillers and decaps, supply connections, DEF, netlist without taps and fillers, SDC, SPEF, GDS by KLayout
@@ -381,11 +381,11 @@ Per-block files. ``flow/blocks/BLOCK/`` holds ``setup.tcl`` (outline, grid, laye
      - once
      - until a round adds no cell, at most three rounds
 
-How ``make`` rebuilds. Each stage has a stamp file, ``build/BLOCK/STAGE.hash``, which holds a hash of the content of its inputs (the netlist, the constraints, the flow library, the setup script's run-time file ``build/tech/tech.tcl``, the stage's script and the block's files, and for the top its partitions' views) and of its settings. The stamp is rewritten only when that hash changes, so a stage is redone when the content of an input changes, not its date, and every stage after it follows. ``make synth``, ``floorplan``, ``pdn``, ``place``, ``cts``, ``groute``, ``route`` and ``final`` each build up to that stage; ``make abstract`` the partition's views; ``make signoff`` both levels to GDS, the top on the routed partition's views, then the project's checks and the sign-off command on each level. A stage's thread count is fixed by ``THREADS``. In trial-13 the floorplan, grid and placement came out byte for byte the same across runs and thread counts, and two runs of the partition's tree stage on the same inputs did not. The other files in ``build/tech`` are written by the setup script from the kit, so a change in the kit's files or in ``flow/tech/rc_model.tcl`` alone takes ``make clean-tech``.
+How ``make`` rebuilds. Each stage has a stamp file, ``build/BLOCK/STAGE.hash``, which holds a hash of the content of its inputs (the netlist, the constraints, the flow library, the setup script's run-time file ``build/tech/tech.tcl``, the stage's script and the block's files, and for the top its partitions' views) and of its settings. The stamp is rewritten only when that hash changes, so a stage is redone when the content of an input changes, not its date, and every stage after it follows. ``make synth``, ``floorplan``, ``pdn``, ``place``, ``cts``, ``groute``, ``route`` and ``final`` each build up to that stage; ``make abstract`` the partition's views; ``make signoff`` the partition to GDS, then, side by side, the top to GDS on the routed partition's views and the partition's checks and sign-off run, and after the top's final stage its checks and its sign-off run, which also waits for the partition's. A stage's thread count is fixed by ``THREADS``. In trial-13 the floorplan, grid and placement came out byte for byte the same across runs and thread counts, and two runs of the partition's tree stage on the same inputs did not. The other files in ``build/tech`` are written by the setup script from the kit, so a change in the kit's files or in ``flow/tech/rc_model.tcl`` alone takes ``make clean-tech``.
 
-Correlation and margins. The tables below come from trial-13, whose partition signed off; they are not yet from a clean release run. ``make rc-correlation`` compares the placement and global-route estimate of wire capacitance (the setup script's RC) with the extraction of the routed partition:
+Correlation and margins. The tables below come from trial-17, the clean ``make signoff`` of the release, on which both levels were judged by sign-off (``runs/trial-17.rst``). ``make rc-correlation`` compares the placement and global-route estimate of wire capacitance (the setup script's RC) with the extraction of the routed partition:
 
-.. list-table:: pre-route against extracted wire capacitance, ``tlc_port``, trial-13
+.. list-table:: pre-route against extracted wire capacitance, ``tlc_port``, trial-17
    :header-rows: 1
 
    * - layer
@@ -433,7 +433,7 @@ Correlation and margins. The tables below come from trial-13, whose partition si
 
 ``make stage-margins`` takes each stage's worst 1% of endpoints by that stage's own estimate at SS and the slack they lose by the final extracted result:
 
-.. list-table:: stage setup margins against the losses of the worst 1%, trial-13
+.. list-table:: stage setup margins against the losses of the worst 1%, trial-17
    :header-rows: 1
 
    * - level
@@ -468,22 +468,22 @@ Correlation and margins. The tables below come from trial-13, whose partition si
      - yes
    * - ``privet_tlc``
      - placement
-     - 20
-     - 18.2
-     - 228.1
-     - no
+     - 100
+     - -69.3
+     - 55.5
+     - yes
    * - ``privet_tlc``
      - clock tree
-     - 40
-     - 27.8
-     - 113.8
-     - no
+     - 110
+     - 38.7
+     - 89.3
+     - yes
    * - ``privet_tlc``
      - global route
-     - 20
-     - 1.3
-     - 71.2
-     - no
+     - 65
+     - 6.6
+     - 33.6
+     - yes
    * - ``privet_tlc``
      - ECO
      - 10

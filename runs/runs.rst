@@ -719,6 +719,36 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - none (global route)
      - not routed
      - 86,729 (78%, partitions included)
+   * - trial-17
+     - ``tlc_port``
+     - 1da966b
+     - detailed route, signed off (release run, ``--release`` too)
+     - +25.4
+     - 0.00
+     - +4.8
+     - none
+     - 0
+     - 10,629.7 um2 of cells
+   * - trial-17
+     - ``privet_tlc``
+     - c857039 (from 1da966b)
+     - ECO (splits of long nets, every signal net routed again), sign-off failed ``electrical`` (4 slew pins)
+     - +46.3
+     - 0.00
+     - +5.3
+     - none
+     - 0
+     - 86,838 after the ECO (79%, partitions included)
+   * - trial-17a
+     - ``privet_tlc``
+     - c857039 with slew limits on the views' inputs
+     - global route
+     - +84.4
+     - 0.00
+     - +14.7
+     - none (global route)
+     - not routed
+     - 86,772 (79%, partitions included)
 
 Records
 -------
@@ -754,3 +784,5 @@ Records
 ``trial-15.rst`` covers the top rebuilt on trial-14's partition with repeaters moved out of the channels between partitions, a hold uncertainty on the partitions' clock pins for the views' early-derated clock path, and an ECO that routes every signal net again: its whole sign-off run passed every check of the layout and failed ``levels`` and ``record`` for its build folder, flat timing passes, and the stage margins still miss. Trial-15b is that ECO on trial-14's routed top.
 
 ``trial-16.rst`` covers the clean ``make -j3 signoff`` of 88eb29e (``SIGNOFF PASS tlc_port: 28 passed``; the top's run failed ``levels`` because it ran beside the partition's), the top's RC against its own extraction, and trials 16a to 16e of the top's next flow judged at global route: repeater chains moved as one, the top's own RC, and margins from trial-16's losses.
+
+``trial-17.rst`` covers the release run, ``make -j3 signoff`` from a clean checkout of 1da966b with an empty build folder, started again in the same folder on two later commits (the sign-off target, and the ECO's split of nets that sizing left over the slew limit): the partition signed off and passed ``--release``, and the top passed every check but ``electrical``, with its stage margins met for the first time, and trial-17a, slew limits on the partition views' inputs, judged at global route.
