@@ -100,6 +100,20 @@ The top's project checks passed:
 
 The stage margins hold at the top for the first time: trial-16 lost 76.2, 103.8 and 56.8 ps against 45, 40 and 20; with the chains moved as one and the top's own RC, trial-17 loses 55.5, 89.3 and 33.6 ps against 100, 110 and 65. Flat timing with a partition netlist that does not link failed, as it must, and so did the floorplan check on a channel without VDD straps.
 
+Trial 17b: the ECO with the wider split
+---------------------------------------
+
+Trial 17b is the top's ECO with a724a24 on trial-17's routed top: a copy of trial-17's build folder, ``make final BLOCK=privet_tlc ABSTRACT_FROM=6_final THREADS=14`` and ``signoff run signoff/privet_tlc.toml --only electrical,slack,clocks -j 14`` on it, which a 15-minute time-out stopped in ``clocks``, after ``electrical`` and ``slack`` had passed. A first try under ``make -j3 signoff`` was killed by the kernel's out-of-memory killer at 11.8 GB in the ECO's detailed route, while trial-17's top run and a partition run shared the machine. The ECO swapped the same 11 cells, sized the same 26 drivers, split 84 nets (setup +47.6 ps and hold +6.3 ps on the old parasitics after the edits), edited 513 cells and routed every signal net again.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 64 s
+    PASS  slack        42 of 42 items passed, 64 s
+    worst slack from the run's reports: setup +38.7 ps at SS, hold +5.0 ps at FF (func mode)
+    worst slew at SS: wire4011/A 309.3 ps against 320
+
+This is not a whole sign-off run, and it gave no verdict: ``clocks``, ``drc``, ``lvs``, ``routing``, ``ir``, ``power`` and the project's checks were not run on trial-17b's layout, and it is not recorded.
+
 Trial 17a: slew limits on the partition views
 ---------------------------------------------
 

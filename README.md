@@ -8,7 +8,7 @@ Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 ro
 
 The pictures are the partition of the 1.6:1 outline after detailed routing and fill, drawn by `make picture BLOCK=tlc_port PICTURE_STAGE=6_final PICTURE_LAYERS=OUTLINE:b8b8b8,M2:d8d8d8,M3:a8c4e8,M4:e8c890`, and the top after detailed routing and its ECO, drawn by `make picture BLOCK=privet_tlc PICTURE_STAGE=6_final`, both from trial-17.
 
-The design as a whole is **not signed off**. In trial-17, the clean `make -j3 signoff` below, the partition ended in `SIGNOFF PASS tlc_port: 28 passed`, and `signoff run --release` on the same build in `SIGNOFF PASS tlc_port: 29 passed`. The top ended in `SIGNOFF FAIL privet_tlc: 28 passed; failed: electrical`: four inputs of gates in the west strip are over the 320 ps slew limit at SS (worst 417.1 ps), driven through some 210 um of wire from the north channel. Every other check of the top passed (setup +46.3 ps, hold +5.3 ps, clocks, routing, drc, lvs, 1.04% drop), and so did the project's checks at both levels, the top's stage margins among them for the first time. The present commit widens the ECO's split of long nets (a724a24), which has not been run through sign-off. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
+The design as a whole is **not signed off**. In trial-17, the clean `make -j3 signoff` below, the partition ended in `SIGNOFF PASS tlc_port: 28 passed`, and `signoff run --release` on the same build in `SIGNOFF PASS tlc_port: 29 passed`. The top ended in `SIGNOFF FAIL privet_tlc: 28 passed; failed: electrical`: four inputs of gates in the west strip are over the 320 ps slew limit at SS (worst 417.1 ps), driven through some 210 um of wire from the north channel. Every other check of the top passed (setup +46.3 ps, hold +5.3 ps, clocks, routing, drc, lvs, 1.04% drop), and so did the project's checks at both levels, the top's stage margins among them for the first time. The present commit widens the ECO's split of long nets (a724a24). On trial-17's routed top it cleared the slew misses: `electrical` and `slack` passed (setup +38.7 ps, hold +5.0 ps) in trial-17b, a run of those two checks alone, with no verdict and no whole sign-off run. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
