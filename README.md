@@ -46,7 +46,7 @@ Closed: the specification, interface document and review table (R1 to R15, S1 to
 
 Open, listed here (`runs/trial-17.rst` has the causes); `signoff/pending` is empty, since every item that misses is a flow fault to mend, not a limit:
 
-* The top's slew: trial-17's sign-off run failed `electrical` with 4 pins over the 320 ps limit at SS (worst `_17820_/A` at 417.1 ps), inputs of gates in the west strip driven through some 210 um of wire from repeaters in the north channel. The ECO split eight such nets, and routing every signal net again raised two neighbours from 273.0 and 275.5 ps to 417.1 and 350.2 ps. The ECO now splits every load over 100 um from its driver and over 240 ps after sizing (a724a24); this has not been run through sign-off. Release 1.0 (the top's `--release` run, `make handoff` of the top, the tag) waits for a top that signs off.
+* The top's slew: trial-17's sign-off run failed `electrical` with 4 pins over the 320 ps limit at SS (worst `_17820_/A` at 417.1 ps), inputs of gates in the west strip driven through some 210 um of wire from repeaters in the north channel. The ECO split eight such nets, and routing every signal net again raised two neighbours from 273.0 and 275.5 ps to 417.1 and 350.2 ps. The ECO now splits every load over 100 um from its driver and over 240 ps after sizing (a724a24); on trial-17's routed top that passed `electrical` and `slack` (trial-17b), but no whole sign-off run of that layout has been made. Release 1.0 (the top's `--release` run, `make handoff` of the top, the tag) waits for a top that signs off.
 * The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reach up to 704.7 ps of slew at SS at the partitions' pins (trial-17, before the ECO). The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges them; flat timing covers the paths. Trial-17a gave the views' inputs the cells' 320 ps limit and met it at placement and global route (+84.4 ps at global route); it is not routed and not in the repository.
 * The top's clock-pin slew is 55.3 ps at TT against 60.
 * The top's bench runs took 50 to 59 s together on an earlier machine, over the 40 s that the sign-off command asks for; on the machine of trial-13 they took 19.2 to 21.6 s (the `rtl_simulation_s` figure). About 85% of their cycles are register accesses of 60 `clk` cycles each (`runs/bench-time.rst`).
