@@ -383,9 +383,9 @@ Per-block files. ``flow/blocks/BLOCK/`` holds ``setup.tcl`` (outline, grid, laye
 
 How ``make`` rebuilds. Each stage has a stamp file, ``build/BLOCK/STAGE.hash``, which holds a hash of the content of its inputs (the netlist, the constraints, the flow library, the setup script's run-time file ``build/tech/tech.tcl``, the stage's script and the block's files, and for the top its partitions' views) and of its settings. The stamp is rewritten only when that hash changes, so a stage is redone when the content of an input changes, not its date, and every stage after it follows. ``make synth``, ``floorplan``, ``pdn``, ``place``, ``cts``, ``groute``, ``route`` and ``final`` each build up to that stage; ``make abstract`` the partition's views; ``make signoff`` the partition to GDS, then, side by side, the top to GDS on the routed partition's views and the partition's checks and sign-off run, and after the top's final stage its checks and its sign-off run, which also waits for the partition's. A stage's thread count is fixed by ``THREADS``. In trial-13 the floorplan, grid and placement came out byte for byte the same across runs and thread counts, and two runs of the partition's tree stage on the same inputs did not. The other files in ``build/tech`` are written by the setup script from the kit, so a change in the kit's files or in ``flow/tech/rc_model.tcl`` alone takes ``make clean-tech``.
 
-Correlation and margins. The tables below come from trial-17, the clean ``make signoff`` of the release, on which both levels were judged by sign-off (``runs/trial-17.rst``). ``make rc-correlation`` compares the placement and global-route estimate of wire capacitance (the setup script's RC) with the extraction of the routed partition:
+Correlation and margins. The tables below come from trial-18, the release run, a clean ``make signoff`` of 505ce94 on which both levels signed off (``runs/trial-18.rst``). Its partition repeats trial-17's byte for byte. ``make rc-correlation`` compares the placement and global-route estimate of wire capacitance (the setup script's RC) with the extraction of the routed partition:
 
-.. list-table:: pre-route against extracted wire capacitance, ``tlc_port``, trial-17
+.. list-table:: pre-route against extracted wire capacitance, ``tlc_port``, trial-18
    :header-rows: 1
 
    * - layer
@@ -433,7 +433,7 @@ Correlation and margins. The tables below come from trial-17, the clean ``make s
 
 ``make stage-margins`` takes each stage's worst 1% of endpoints by that stage's own estimate at SS and the slack they lose by the final extracted result:
 
-.. list-table:: stage setup margins against the losses of the worst 1%, trial-17
+.. list-table:: stage setup margins against the losses of the worst 1%, trial-18
    :header-rows: 1
 
    * - level
@@ -469,20 +469,20 @@ Correlation and margins. The tables below come from trial-17, the clean ``make s
    * - ``privet_tlc``
      - placement
      - 100
-     - -69.3
-     - 55.5
+     - -73.2
+     - 45.3
      - yes
    * - ``privet_tlc``
      - clock tree
      - 110
-     - 38.7
-     - 89.3
+     - 36.2
+     - 108.5
      - yes
    * - ``privet_tlc``
      - global route
      - 65
-     - 6.6
-     - 33.6
+     - -2.8
+     - 52.1
      - yes
    * - ``privet_tlc``
      - ECO

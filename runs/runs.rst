@@ -749,6 +749,26 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - none (global route)
      - not routed
      - 86,772 (79%, partitions included)
+   * - trial-18
+     - ``tlc_port``
+     - 505ce94
+     - detailed route, signed off (release run, ``--release`` too)
+     - +25.4
+     - 0.00
+     - +4.8
+     - none
+     - 0
+     - 10,629.7 um2 of cells
+   * - trial-18
+     - ``privet_tlc``
+     - 505ce94
+     - ECO (84 nets split, every signal net routed again), signed off (release run, ``--release`` too)
+     - +38.7
+     - 0.00
+     - +5.0
+     - none
+     - 0
+     - 86,849 after the ECO (79%, partitions included)
 
 Records
 -------
@@ -786,3 +806,5 @@ Records
 ``trial-16.rst`` covers the clean ``make -j3 signoff`` of 88eb29e (``SIGNOFF PASS tlc_port: 28 passed``; the top's run failed ``levels`` because it ran beside the partition's), the top's RC against its own extraction, and trials 16a to 16e of the top's next flow judged at global route: repeater chains moved as one, the top's own RC, and margins from trial-16's losses.
 
 ``trial-17.rst`` covers the release run, ``make -j3 signoff`` from a clean checkout of 1da966b with an empty build folder, started again in the same folder on two later commits (the sign-off target, and the ECO's split of nets that sizing left over the slew limit): the partition signed off and passed ``--release``, and the top passed every check but ``electrical``, with its stage margins met for the first time, and trial-17a, slew limits on the partition views' inputs, judged at global route.
+
+``trial-18.rst`` covers release 1.0: one uninterrupted ``make -j3 signoff`` from a clean checkout of 505ce94 with an empty build folder, on which both levels signed off (``SIGNOFF PASS tlc_port: 28 passed``, ``SIGNOFF PASS privet_tlc: 29 passed``) with every project check passing, ``signoff run --release`` on each level and ``make handoff`` on that build, and where the top's stage margins have the least room.

@@ -2,58 +2,65 @@
 
 Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 root ports. Each port has a partition, `tlc_port`, that matches every completion against the outbound read it answers (tag, status, remaining byte count, lower address, attributes), checks on the reorder queue's delivery stream that no posted write or completion passes an earlier posted write against the PCIe ordering rules, and times out reads that are never completed. The top level, `privet_tlc`, places the partition four times and adds a 256-record header log, per-port counters, configuration behind an asynchronous register port, and the RAS lines. It is built on the ASAP7 kit for a 1.0 GHz core clock at the slow corner (SS, 0.63 V, 100 C).
 
-![tlc_port of the 1.6:1 outline after detailed routing (trial-17), M2 to M4: the four regfile macros stand at the west and east edges of the middle band](runs/tlc_port_6_final.png)
+![tlc_port of the 1.6:1 outline after detailed routing (trial-18), M2 to M4: the four regfile macros stand at the west and east edges of the middle band](runs/tlc_port_6_final.png)
 
-![privet_tlc of the 1.6:1 outline after detailed routing and its ECO (trial-17): the four partitions outlined and named, the log macros in the east column, the keep-out hatched, and the top's own cells coloured by unit](runs/privet_tlc_6_final.png)
+![privet_tlc of the 1.6:1 outline after detailed routing and its ECO (trial-18): the four partitions outlined and named, the log macros in the east column, the keep-out hatched, and the top's own cells coloured by unit](runs/privet_tlc_6_final.png)
 
-The pictures are the partition of the 1.6:1 outline after detailed routing and fill, drawn by `make picture BLOCK=tlc_port PICTURE_STAGE=6_final PICTURE_LAYERS=OUTLINE:b8b8b8,M2:d8d8d8,M3:a8c4e8,M4:e8c890`, and the top after detailed routing and its ECO, drawn by `make picture BLOCK=privet_tlc PICTURE_STAGE=6_final`, both from trial-17.
+The pictures are the partition of the 1.6:1 outline after detailed routing and fill, drawn by `make picture BLOCK=tlc_port PICTURE_STAGE=6_final PICTURE_LAYERS=OUTLINE:b8b8b8,M2:d8d8d8,M3:a8c4e8,M4:e8c890`, and the top after detailed routing and its ECO, drawn by `make picture BLOCK=privet_tlc PICTURE_STAGE=6_final`, the partition from trial-17, whose layout trial-18 repeated byte for byte, and the top from trial-18.
 
-The design as a whole is **not signed off**. In trial-17, the clean `make -j3 signoff` below, the partition ended in `SIGNOFF PASS tlc_port: 28 passed`, and `signoff run --release` on the same build in `SIGNOFF PASS tlc_port: 29 passed`. The top ended in `SIGNOFF FAIL privet_tlc: 28 passed; failed: electrical`: four inputs of gates in the west strip are over the 320 ps slew limit at SS (worst 417.1 ps), driven through some 210 um of wire from the north channel. Every other check of the top passed (setup +46.3 ps, hold +5.3 ps, clocks, routing, drc, lvs, 1.04% drop), and so did the project's checks at both levels, the top's stage margins among them for the first time. The present commit widens the ECO's split of long nets (a724a24). On trial-17's routed top it cleared the slew misses: `electrical` and `slack` passed (setup +38.7 ps, hold +5.0 ps) in trial-17b, a run of those two checks alone, with no verdict and no whole sign-off run. The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
+Both levels are signed off. Release 1.0 is commit 505ce94, tagged `v1.0`. Its release run, trial-18, is one `make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of 505ce94 with an empty build folder, with no restart, and then `signoff run --release` on each level on that build:
+
+    SIGNOFF PASS tlc_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS privet_tlc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tlc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (--release)
+    SIGNOFF PASS privet_tlc: 30 passed; not applicable: frozen, antenna, rebuilt, faults        (--release)
+
+The project's own checks passed at both levels on the same run, and each failed on its bad input. `make handoff` wrote both levels' views from that build (`doc/integration.rst`). The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from trial-17 unless its row names another run; `runs/trial-17.rst` is its record and `runs/runs.rst` has the run table. Trial-17 is `make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of 1da966b with an empty build folder. It was started again in the same folder on 8205777 after the partition's final stage, when the Makefile's sign-off target was changed to run the partition's checks beside the top's build, and on c857039 after the top's detailed route, when the ECO learned to split the nets that sizing left over the slew limit; the stamps kept every saved stage each time. Its `runs/signoff.csv` is the record. Figures that rest on the SRAM views, which are typical only, are estimates.
+Every figure comes from trial-18, the release run above, unless its row names another run; `runs/trial-18.rst` is its record, `runs/runs.rst` has the run table and `runs/signoff.csv` holds the figures that its `--record` wrote. The partition's layout and figures in trial-18 are those of trial-17 byte for byte. Figures that rest on the SRAM views, which are typical only, are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | met: setup +25.4 ps and hold +4.8 ps at the worst of 56,112 timed endpoints, both modes, every corner (hold +6.9 ps at SS, +11.9 ps at TT) | trial-17 |
-| core clock, top | 1.0 GHz | setup +46.3 ps at SS, hold +5.3 ps at FF (+30.9 ps at SS, +16.7 ps at TT), both modes, every corner; the run failed `electrical` (above) | trial-17 |
-| partition placed worst setup slack (SS, scan, clock gates, 5% OCV, 30 ps uncertainty) | -50 ps or better | +106.5 ps placed, +71.5 ps after the tree, +60.4 ps at global route, +25.4 ps routed and signed off | trial-17 |
-| top placed worst setup slack | -50 ps or better | +111.0 ps placed, +111.8 ps after the tree, +61.0 ps at global route, -13.7 ps routed and extracted, +46.3 ps by sign-off's timer after the ECO | trial-17 |
+| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | met: setup +25.4 ps and hold +4.8 ps at the worst of 56,112 timed endpoints, both modes, every corner (hold +6.9 ps at SS, +11.9 ps at TT) | trial-18 |
+| core clock, top | 1.0 GHz | met: setup +38.7 ps at SS, hold +5.0 ps at FF (+32.4 ps at SS, +16.9 ps at TT) at the worst of 28,145 timed endpoints, both modes, every corner | trial-18 |
+| partition placed worst setup slack (SS, scan, clock gates, 5% OCV, 30 ps uncertainty) | -50 ps or better | +106.5 ps placed, +71.5 ps after the tree, +60.4 ps at global route, +25.4 ps routed and signed off | trial-18 |
+| top placed worst setup slack | -50 ps or better | +111.0 ps placed, +111.8 ps after the tree, +61.0 ps at global route, -13.7 ps routed and extracted, +47.6 ps after the ECO's edits, +38.7 ps routed again and signed off | trial-18 |
 | headers checked per cycle, each port | 2.0 | 2.000 (partition and top testbenches) | `signoff run`, `bench`, both levels |
 | completion verdict | at most 7 cycles after its beat | 5 cycles | partition testbench |
-| partition cells (`PW_WINDOW` = 16) | 25,000 planned (sign-off setting 50,000) | 57,974 at synthesis, of which 13,812 flops; 67,215 placed after routing, with taps, scan and repair | trial-17 |
-| top cells | 12,000 planned (sign-off setting 24,000) | 18,848 at synthesis (17,709 without buffers and ties); 33,028 placed after the ECO, of which 4,973 flops | trial-17 |
-| partition starting utilization | 54% | 53.5% at the floorplan (85.968 x 229.23 um) | trial-17, `make check-floorplan` |
-| outline | 1.58:1 to 1.62:1, die at most 115,000 um2, partition at most 19,900 um2 | die 423.52 x 262.83 um, 1.611:1, 111,315 um2; partition 19,706 um2; the first outline (1.699:1) missed the ratio | trial-17, `make check-floorplan` |
-| partition routing, DRC, LVS | no violation; ASAP7: no class of error beyond a stock block's | 0 router violations; `routing`, `drc` (42 of the die's 207 windows) and `lvs` (no LVS deck in the kit: metal and vias traced to the cell pins) pass | trial-17 |
-| top routing, DRC, LVS | as above | 0 router violations after the ECO's detailed route; `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass | trial-17 |
-| static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | partition 0.48% on VDD and 0.55% on VSS; top 1.04% on VDD (6.54 mV) and on VSS (6.53 mV) with the partitions' currents; estimates, typical-only SRAM views | trial-17 |
-| power | reported | partition 45.05 mW at SS on the workload; whole block 193.8 mW with the four partitions; estimates | trial-17 |
-| mutants caught, partition | 85% of 30, 70% of 20 control | 100% and 95% | trial-17 |
-| mutants caught, top | 85% of 30, 70% of 20 control | 100% and 80% | trial-17 |
-| line and branch coverage | 90% each | partition 99.5% and 98.5%, top 99.6% and 99.2% | trial-17; CI fails under 90% |
-| SLVT share | at most 32% of cells | partition 0.6% of 67,215 cells, top 0.6% of 33,028 cells | `make check-vt`, trial-17 |
-| RC correlation, routed partition | total within 5%, M2 to M6 within 10% | total +0.8%, worst layer M2 at +6.0% | `make rc-correlation`, trial-17 |
-| stage setup margins | each stage's margin covers what its worst 1% lose by sign-off | partition met: placement 110 ps against up to 94.8 ps, tree 75 against 61.8, global route 60 against 40.3, route 10 against 0. Top met: placement 100 against 55.5, tree 110 against 89.3, global route 65 against 33.6, ECO 10 against 0 (trial-16 lost 76.2, 103.8 and 56.8 against 45, 40 and 20) | `make stage-margins`, trial-17 |
-| flat timing across the hierarchy | both levels' netlists and parasitics in one timer, SS and FF | met: setup +18.6 ps inside the top and +72.2 ps across a partition's edge; hold +4.8 ps inside the top and +8.8 ps across a partition's edge at FF | `make flat-timing`, trial-17 |
-| four-state simulation | no unknown control output after reset | both levels pass | `make four-state`, trial-17 |
-| scan shift simulation | every chain shifts | partition 8 of 8 chains; top 9 of 9 chains through the partitions (7,515 to 7,520 stages, and 70), both routed | `scripts/scan_shift_sim`, trial-17 |
+| partition cells (`PW_WINDOW` = 16) | 25,000 planned (sign-off setting 50,000) | 57,974 at synthesis, of which 13,812 flops; 67,215 placed after routing, with taps, scan and repair | trial-18 |
+| top cells | 12,000 planned (sign-off setting 24,000) | 18,848 at synthesis (17,709 without buffers and ties); 33,105 placed after the ECO, of which 4,973 flops | trial-18 |
+| partition starting utilization | 54% | 53.5% at the floorplan (85.968 x 229.23 um) | trial-18, `make check-floorplan` |
+| outline | 1.58:1 to 1.62:1, die at most 115,000 um2, partition at most 19,900 um2 | die 423.52 x 262.83 um, 1.611:1, 111,315 um2; partition 19,706 um2; the first outline (1.699:1) missed the ratio | trial-18, `make check-floorplan` |
+| partition routing, DRC, LVS | no violation; ASAP7: no class of error beyond a stock block's | 0 router violations; `routing`, `drc` (42 of the die's 207 windows) and `lvs` (no LVS deck in the kit: metal and vias traced to the cell pins) pass | trial-18 |
+| top routing, DRC, LVS | as above | 0 router violations after the ECO's detailed route; `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass; worst signal slew 309.3 ps at SS against 320, clock-pin slew 55.9 ps at TT against 60 | trial-18 |
+| static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | partition 0.48% on VDD and 0.55% on VSS; top 1.04% on VDD (6.54 mV) and on VSS (6.53 mV) with the partitions' currents; estimates, typical-only SRAM views | trial-18 |
+| power | reported | partition 45.05 mW at SS on the workload; whole block 193.8 mW with the four partitions; estimates | trial-18 |
+| mutants caught, partition | 85% of 30, 70% of 20 control | 100% and 95% | trial-18 |
+| mutants caught, top | 85% of 30, 70% of 20 control | 100% and 80% | trial-18 |
+| line and branch coverage | 90% each | partition 99.5% and 98.5%, top 99.6% and 99.2% | trial-18; CI fails under 90% |
+| SLVT share | at most 32% of cells | partition 0.6% of 67,215 cells, top 0.6% of 33,105 cells | `make check-vt`, trial-18 |
+| RC correlation, routed partition | total within 5%, M2 to M6 within 10% | total +0.8%, worst layer M2 at +6.0% | `make rc-correlation`, trial-18 |
+| stage setup margins | each stage's margin covers what its worst 1% lose by sign-off | partition met: placement 110 ps against up to 94.8 ps, tree 75 against 61.8, global route 60 against 40.3, route 10 against 0. Top met: placement 100 against 45.3, tree 110 against 108.5, global route 65 against 52.1, ECO 10 against 0 | `make stage-margins`, trial-18 |
+| flat timing across the hierarchy | both levels' netlists and parasitics in one timer, SS and FF | met: setup +18.6 ps inside the top and +70.3 ps across a partition's edge; hold +4.8 ps inside the top and +8.1 ps across a partition's edge at FF | `make flat-timing`, trial-18 |
+| four-state simulation | no unknown control output after reset | both levels pass | `make four-state`, trial-18 |
+| scan shift simulation | every chain shifts | partition 8 of 8 chains; top 9 of 9 chains through the partitions (7,515 to 7,520 stages, and 70), both routed | `scripts/scan_shift_sim`, trial-18 |
 
 ## Closed and open
 
-Closed: the specification, interface document and review table (R1 to R15, S1 to S6, F1 to F4); the protocol models; the full RTL of both levels, frozen at 64e3faa; both testbenches with their mutant and coverage bars; `PW_WINDOW` = 16; the 1.6:1 outline and its floorplan checks; scan chains stitched by clock gate; the top's clock spine and balance to the partitions' own clock arrival; the top grid; the partition, signed off in trial-17 and by `signoff run --release` on the same build; the top's stage margins, which now cover their losses (placement 100 ps against 55.5, tree 110 against 89.3, global route 65 against 33.6); flat timing, Vt mix, scan shift, four-state and floorplan checks at both levels on one run; a `make signoff` whose partition checks and run go beside the top's build.
+Closed: the specification, interface document and review table (R1 to R15, S1 to S6, F1 to F4); the protocol models; the full RTL of both levels, frozen at 64e3faa; both testbenches with their mutant and coverage bars; `PW_WINDOW` = 16; the 1.6:1 outline and its floorplan checks; scan chains stitched by clock gate; the top's clock spine and balance to the partitions' own clock arrival; the top grid; both levels signed off on one uninterrupted `make signoff` from a clean checkout and an empty build folder, and by `signoff run --release` on that build (trial-18); the stage margins at both levels; flat timing, Vt mix, scan shift, four-state and floorplan checks at both levels on the same run; the hand-off views of both levels; release 1.0.
 
-Open, listed here (`runs/trial-17.rst` has the causes); `signoff/pending` is empty, since every item that misses is a flow fault to mend, not a limit:
+Open, listed here (`runs/trial-18.rst` and `runs/trial-17.rst` have the causes); `signoff/pending` is empty, since sign-off passes every item:
 
-* The top's slew: trial-17's sign-off run failed `electrical` with 4 pins over the 320 ps limit at SS (worst `_17820_/A` at 417.1 ps), inputs of gates in the west strip driven through some 210 um of wire from repeaters in the north channel. The ECO split eight such nets, and routing every signal net again raised two neighbours from 273.0 and 275.5 ps to 417.1 and 350.2 ps. The ECO now splits every load over 100 um from its driver and over 240 ps after sizing (a724a24); on trial-17's routed top that passed `electrical` and `slack` (trial-17b), but no whole sign-off run of that layout has been made. Release 1.0 (the top's `--release` run, `make handoff` of the top, the tag) waits for a top that signs off.
-* The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reach up to 704.7 ps of slew at SS at the partitions' pins (trial-17, before the ECO). The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges them; flat timing covers the paths. Trial-17a gave the views' inputs the cells' 320 ps limit and met it at placement and global route (+84.4 ps at global route); it is not routed and not in the repository.
-* The top's clock-pin slew is 55.3 ps at TT against 60.
-* The top's bench runs took 50 to 59 s together on an earlier machine, over the 40 s that the sign-off command asks for; on the machine of trial-13 they took 19.2 to 21.6 s (the `rtl_simulation_s` figure). About 85% of their cycles are register accesses of 60 `clk` cycles each (`runs/bench-time.rst`).
+* The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reach up to 704.7 ps of slew at SS at the partitions' pins (trial-17, before the ECO; not measured on trial-18). The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges them; flat timing covers the paths. Trial-17a gave the views' inputs the cells' 320 ps limit and met it at placement and global route (+84.4 ps at global route); it is not routed and not in the repository.
+* Little room is left in three figures of the top: the tree stage lost 108.5 ps against its 110 ps margin, the clock-pin slew is 55.9 ps at TT against 60, and the worst signal slew is 309.3 ps at SS against 320 (trial-18).
+* Four control mutants of the top survive (`rst | flush` stuck at 0 in port 0's timeout scan, a stuck tag compare on port 1's expiry path, an inverted reset in a receive copy gate's enable, `u_bridge.busy` inverted). The bench has no test that catches them; 16 of 20 are caught against the bar of 70%.
+* One control mutant of the partition survives (`u_timeout_scan.scan_tag` reset to another tag). The specification does not fix which tag the timeout scan reads in a cycle, so no test from it can catch this one.
+* The top's bench runs took 16.2 s together in trial-18 (the `rtl_simulation_s` figure) and 50 to 59 s on an earlier machine, against the 40 s that the sign-off command asks for. About 85% of their cycles are register accesses of 60 `clk` cycles each (`runs/bench-time.rst`).
 * The partition's ECO is not in its sign-off path, which signs off without it; the top's ECO routes every signal net again, because routing only the edited cells' nets stopped three times with DRT-1231 on one log flop's scan input.
 * The top's unit regions: the placer's regions counted every fixed cell of the die against the region and diverged (GPL-0304), so the top keeps its units apart with the south strip's partial blockage, two groups of placed registers, and flops lifted out of the south strip and the channels after placement. The registers and counters are placed in the north channel beside the event registers that feed them, not in the east column.
-* One control mutant of the partition survives (`u_timeout_scan.scan_tag` reset to another tag). The specification does not fix which tag the timeout scan reads in a cycle, so no test from it can catch this one. The top's control survivors are within its bars.
-* `make signoff` in trial-17 was started again twice in its build folder on later commits (the sign-off target and the ECO); the stamps kept every saved stage. No uninterrupted run of the present commit from an empty build folder has been made.
+* No mirrored copy of the block has been built or judged.
 
 ## Using the repository
 
