@@ -2994,9 +2994,30 @@ module privet_tlc_tb;
       end
       check_log(0);
     end
+
+    // completions to other tags in both lanes of every beat while a tag may time out
+    state.phase = "timeout among completions";
+    base = cycle + 10;
+    for (int port = 0; port < PORTS; port++) begin
+      int index;
+      read_item expiring;
+      index = state.take_index(port);
+      expiring = state.bg_new_read(port, index);
+      expiring.request.timeout_expected = 1;
+      state.place_request(port, base, 0, expiring.request);
+      for (int beat = 0; beat < 140; beat++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          read_item read;
+          read = state.bg_new_read(port, (index + 1 + (2 * beat + slot) % 127) % 128);
+          state.place_request(port, base + 20 + beat, slot, read.request);
+          state.place_tlp(port, base + 30 + beat, slot, state.whole_completion(read));
+        end
+      end
+    end
+    wait_edge(base + 200);
     check_counters(4'hF);
     check_status();
-    check_ras("timeout keys");
+    check_ras("timeout among completions");
   endtask
 
   // window, record and allocation queue overflow
