@@ -121,3 +121,25 @@ Open
 ----
 
 The 40 s bar is not met. The accesses alone are about 272,000 cycles, which is 47 s at the 174 us a cycle of the first run, so no cut of idle cycles or of the bench's own work can reach it. It needs fewer register reads (fewer record words read whole or fewer counter sweeps), a register clock faster than the specified 100 MHz in runs that do not test the register port, or a partition model that costs less per cycle. Each of these changes what is tested or the RTL, and none was made. The partition testbench's ten runs took 0.87 s together in its last sign-off run, so its 44 s bench step is the compile, and its bench offers no saving of this kind.
+
+Control survivors after release 1.0
+-----------------------------------
+
+The timeout run gained a case after release 1.0 (921ecfc). While one request on each port waits to time out, every beat of its timeout window carries completions to other tags in both receive slots, 140 beats in all and 210 cycles more for the run. Each completion must match its own request, and only the timeout counter may move. The case catches the stuck tag compare on port 1's expiry path, which cleared the entry of whatever tag was completing in the cycle of another tag's expiry. ``signoff run signoff/privet_tlc.toml --only lock,design,bench,mutants,coverage -j 3`` on the bench of 921ecfc gave:
+
+::
+
+    PASS  bench        14 of 14 items passed, 186 s
+    PASS  coverage     4 of 4 items passed, 193 s
+    PASS  mutants      2 of 2 items passed, 909 s
+    all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+    control: 85 % (at least 70), 17 of 20 caught; survivors 93, 105, 107
+    rtl_simulation_s 17.1
+
+Each of the other three was tried in a hand-edited copy of the RTL (applied to every port), and every run passed on it:
+
+* ``rst | flush`` stuck at 0 in the timeout scan's untracked read acts only on a tag that the scan reads in the flush cycle and whose untracked mark is inside its timeout window. The result equals an expiry one scan step earlier or a flush one cycle later. The specification fixes neither the scan's order nor the cycle of an expiry within its window, so a test from it cannot tell the two apart.
+* The receive copy gate enabled outside its starts loads the same values in every cycle that is read, and changes only the tag RAMs' address pins in cycles that are not read. Nothing at the ports changes.
+* ``u_bridge.busy`` inverted performs each register access five times in five ``clk`` cycles. Every write but the clears is idempotent, five clears end as one clear in the last cycle under the specification's same-cycle rules, and a read returns the value of the last access. The register port is specified as taking about five ``csr_clk`` cycles, so the port shows no difference.
+
+The release run, trial-18, ran the bench of 505ce94 (16 of 20).

@@ -55,7 +55,7 @@ Open, listed here (`runs/trial-18.rst` and `runs/trial-17.rst` have the causes);
 
 * The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reach up to 704.7 ps of slew at SS at the partitions' pins (trial-17, before the ECO; not measured on trial-18). The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges them; flat timing covers the paths. Trial-17a gave the views' inputs the cells' 320 ps limit and met it at placement and global route (+84.4 ps at global route); it is not routed and not in the repository.
 * Little room is left in three figures of the top: the tree stage lost 108.5 ps against its 110 ps margin, the clock-pin slew is 55.9 ps at TT against 60, and the worst signal slew is 309.3 ps at SS against 320 (trial-18).
-* Four control mutants of the top survive (`rst | flush` stuck at 0 in port 0's timeout scan, a stuck tag compare on port 1's expiry path, an inverted reset in a receive copy gate's enable, `u_bridge.busy` inverted). The bench has no test that catches them; 16 of 20 are caught against the bar of 70%.
+* Three control mutants of the top survive: `rst | flush` stuck at 0 in port 0's timeout scan, an inverted reset in a receive copy gate's enable, and `u_bridge.busy` inverted. None changes behaviour that the specification fixes at the ports (`runs/bench-time.rst`). The fourth, a stuck tag compare on port 1's expiry path, is caught since 921ecfc by a case added to the timeout run after release 1.0. The bench, mutant and coverage run of that commit gives 17 of 20, against 16 of 20 in trial-18, where the bar is 70%.
 * One control mutant of the partition survives (`u_timeout_scan.scan_tag` reset to another tag). The specification does not fix which tag the timeout scan reads in a cycle, so no test from it can catch this one.
 * The top's bench runs took 16.2 s together in trial-18 (the `rtl_simulation_s` figure) and 50 to 59 s on an earlier machine, against the 40 s that the sign-off command asks for. About 85% of their cycles are register accesses of 60 `clk` cycles each (`runs/bench-time.rst`).
 * The partition's ECO is not in its sign-off path, which signs off without it; the top's ECO routes every signal net again, because routing only the edited cells' nets stopped three times with DRT-1231 on one log flop's scan input.
