@@ -149,7 +149,25 @@ module tlc_timeout_scan (
     scan_arrival <= stamp - 32'd1;
   end
 
-  assign report.valid = timed_out;
+  // The timeout scan is a third lane, ordered with the completions by their
+  // table reads. A completion that read the table before the scan's read and
+  // ended the entry is in its cycle 4 while the scan decides, so neither sees
+  // the other there; it reaches the write stage with this timeout. The
+  // completion came first and ended the request, so the timeout is not
+  // reported. Its clear still goes to the table, where it agrees with the
+  // completion's own.
+  logic ended_before;
+
+  always_comb begin
+    ended_before = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (update_valid[lane] && update_tag[lane] == expire_tag && !update_live[lane]) begin
+        ended_before = 1'b1;
+      end
+    end
+  end
+
+  assign report.valid = timed_out & ~ended_before;
   assign report.class_code = CLASS_TIMEOUT;
   assign report.lane = 1'b0;
   assign report.key = {6'd0, timed_out_tag};
