@@ -392,6 +392,7 @@ module privet_tlc
     .csr_rdata        (csr_rdata),
     .clk              (clk),
     .reset            (core_reset),
+    .reset_at_once    (core_reset_sync),
     .test_enable      (scan_en),
     .access_valid     (access_valid),
     .access_write     (access_write),

@@ -11,6 +11,7 @@ module tlc_csr_bridge (
 
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_at_once,
   input  logic        test_enable,
   output logic        access_valid,
   output logic        access_write,
@@ -39,8 +40,18 @@ module tlc_csr_bridge (
     .level_out(core_reset_sync)
   );
 
-  tlc_sync u_sync_acknowledge (
+  // An acknowledge completes the access only while the core side has stayed
+  // out of reset since it performed it. The core reset, as its synchronizer
+  // asserts it at once, clears this synchronizer without waiting for a
+  // csr_clk edge, so an acknowledge on its way is lost and the request stays
+  // pending. The core side drops its acknowledge in reset and, with the
+  // request still high, performs the access again after the reset. The
+  // acknowledge is low while reset_at_once falls, because the core side's
+  // acknowledge register takes reset_at_once too, from the first clk edge
+  // on, and the core side's own reset leaves a cycle after it.
+  tlc_sync_clear u_sync_acknowledge (
     .clk      (csr_clk),
+    .clear    (reset_at_once),
     .level_in (acknowledge),
     .level_out(acknowledge_sync)
   );
@@ -124,7 +135,6 @@ module tlc_csr_bridge (
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
-      acknowledge <= 1'b0;
       access_valid <= 1'b0;
     end else begin
       access_valid <= start;
@@ -133,11 +143,13 @@ module tlc_csr_bridge (
       end else if (access_done) begin
         busy <= 1'b0;
       end
-      if (access_done) begin
-        acknowledge <= request_sync;
-      end else if (!request_sync) begin
-        acknowledge <= 1'b0;
-      end
+    end
+    if (reset || reset_at_once) begin
+      acknowledge <= 1'b0;
+    end else if (access_done) begin
+      acknowledge <= request_sync;
+    end else if (!request_sync) begin
+      acknowledge <= 1'b0;
     end
   end
 

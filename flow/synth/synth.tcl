@@ -100,7 +100,7 @@ source flow/synth/units.tcl
 
 # Synchronizer flops stay out of the scan chains. They are marked here,
 # while their modules are still known, and listed after flattening.
-setattr -set synchronizer 1 {tlc_sync$*/t:*DFF*} {tlc_reset_sync$*/t:*DFF*}
+setattr -set synchronizer 1 {tlc_sync$*/t:*DFF*} {tlc_sync_clear$*/t:*DFF*} {tlc_reset_sync$*/t:*DFF*}
 
 flatten
 opt_clean -purge
