@@ -18,15 +18,12 @@ proc with_scan_enables_free {script} {
   read_constraints
 }
 
-# Hold repair may use the kit's delay cells, which the general exclusion of
-# the xp cells bars. One of them replaces a chain of two or three buffers.
-# Freed, the enable paths show the setup miss of a 1 GHz shift, which no
-# mode has, so hold repair is allowed to cost setup slack.
+# Hold repair keeps the kit's exclusions, so it inserts buffers and not the
+# kit's delay cells, which are xp cells. Freed, the enable paths show the
+# setup miss of a 1 GHz shift, which no mode has, so hold repair is allowed
+# to cost setup slack.
 proc repair_hold {} {
-  set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
-  unset_dont_use $delay_cells
   with_scan_enables_free {repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations}
-  set_dont_use $delay_cells
 }
 
 # extract_parasitics alone leaves the timer without wire parasitics in this

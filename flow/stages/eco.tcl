@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. lib flow.tcl]
 # 2. Slew and hold are repaired with new or larger cells: the driver of each
 #    pin over the slew limit (less a margin) on the extracted wires is sized
 #    up, a net whose loads are still over it is split by a buffer halfway
-#    along its way, and the hold misses get delay cells. Every cell that was there is
+#    along its way, and the hold misses get buffers. Every cell that was there is
 #    locked while the new and resized ones are legalized, and only the nets
 #    on those cells lose their wires and are routed again.
 # The extraction runs in a session of its own, which only writes the SPEF.

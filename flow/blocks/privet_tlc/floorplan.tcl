@@ -67,7 +67,7 @@ foreach layer {M1 M2 M3 M4} {
 }
 
 # south strip
-# The strip keeps room for the port buffers and their hold delay cells
+# The strip keeps room for the port buffers and their hold buffers
 # alone. In trial-7 the east column's overflow spread along it, and its
 # paths crossed the partitions' height twice. The partial blockage goes in
 # once the rows under hard blockages are cut, which would cut these too.

@@ -56,7 +56,7 @@ trace add execution global_placement leave clear_south_strip
 
 # Flops that the placement stage leaves in the south strip, or in a channel
 # between two partitions, go up to the north channel above them, and are
-# legalized again; the strip is for port buffers and their delay cells, and
+# legalized again; the strip is for port buffers and their hold buffers, and
 # those channels for repeaters. In trial-11 four of the registers'
 # request-address flops stood in the south strip under port 2, and the tree
 # builder fed them through a clone of the north tap 243 um down, whose input
@@ -133,7 +133,7 @@ set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # of area at global route in trial-16c.
 set setup_margin {place 100 cts 110 groute 65 route 10}
 set hold_margin 6
-# The ECO's cell edits (slew sizing and hold delay cells) are routed with
+# The ECO's cell edits (slew sizing and hold buffers) are routed with
 # every signal net routed again on its global route: routing only the
 # edited cells' nets stopped three times on one scan input with no access
 # point (DRT-1231, trial-14b and the first run of trial-15), see
@@ -475,12 +475,9 @@ proc repair_hold {} {
     groute.tcl {set margin $::hold_margin_groute}
     default {set margin $::hold_margin}
   }
-  set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
-  unset_dont_use $delay_cells
   with_scan_enables_free {
     repair_timing -hold -hold_margin $margin -allow_setup_violations -max_buffer_percent 40
   }
-  set_dont_use $delay_cells
 }
 # Setup repair covers every failing endpoint. On the first netlist, 800 ps
 # short, one pass over 3,600 failing endpoints took over an hour. Since the
