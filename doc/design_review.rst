@@ -113,7 +113,7 @@ The plan was reviewed before design work by checking concrete cases against it. 
      - The entry keeps tag[9:7] and cycle 3 compares it. A request whose entry is still valid is reported as tracking overflow and replaces the entry.
      - ``tlc_port_tb +test=review``, message model run
    * - S6
-     - A request written just before a tick timed out after ``cfg_timeout`` - 1 ticks plus one cycle, a tick earlier than the interface document stated. With ``cfg_tick_div`` = 3 and ``cfg_timeout`` = 2, allowed by the old rule, completions 12 cycles after their requests were reported as unexpected.
+     - A request written just before a tick timed out at the scan's read ``cfg_timeout`` - 1 ticks after it was written, a tick earlier than the interface document stated. With ``cfg_tick_div`` = 3 and ``cfg_timeout`` = 2, allowed by the old rule, completions 12 cycles after their requests were reported as unexpected.
      - medium
      - The interface document gives the timeout's real range, and the settings rule is now (``cfg_timeout`` - 1) x (``cfg_tick_div`` + 1) of at least 8 cycles, with ``cfg_timeout`` at least 2. The RTL is unchanged, because the partition had been routed when this was found.
      - ``privet_tlc_tb +test=timeout`` keeps its lower bound at ``cfg_timeout`` - 1 ticks. The two settings that showed the miss were run outside the committed bench.

@@ -313,7 +313,7 @@ The partition is hardened once and placed four times. Every input is registered 
 Receive stream
 --------------
 
-A beat is taken when ``rx_valid`` is 1. Each beat carries up to two TLP starts. Slot 0 is the earlier TLP when both slots are used. A slot's TLP starts at dword ``rx_sop_dw`` of the beat, and its whole header must lie inside the beat. Header dwords are carried with PCIe byte 0 in bits 31:24, so the first dword holds Fmt in bits 31:29, Type in 28:24, T9 in 23, TC in 22:20, T8 in 19, Attr[2] (IDO) in 18, TD in 15, EP in 14, Attr[1] (RO) in 13, Attr[0] (NS) in 12 and Length in 9:0. The TLP kinds are decoded from Fmt and Type.
+A beat is taken when ``rx_valid`` is 1. Each beat carries up to two TLP starts. Slot 0 is the earlier TLP when both slots are used. Either slot may be used alone, here and on the request and delivery interfaces. A slot's TLP starts at dword ``rx_sop_dw`` of the beat, and its whole header must lie inside the beat. Header dwords are carried with PCIe byte 0 in bits 31:24, so the first dword holds Fmt in bits 31:29, Type in 28:24, T9 in 23, TC in 22:20, T8 in 19, Attr[2] (IDO) in 18, TD in 15, EP in 14, Attr[1] (RO) in 13, Attr[0] (NS) in 12 and Length in 9:0. The TLP kinds are decoded from Fmt and Type.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +394,7 @@ The 10-bit tag is {T9, T8, dword 1 bits 15:8}. The requester ID is dword 1 bits 
 
 A length field of 0 means 1024 dwords. The table entry is selected by tag bits 6:0, so the root port must never have two requests outstanding whose tags agree in bits 6:0. A request whose entry is still valid when it is written is reported as a tracking overflow and replaces the entry.
 
-A request is written into the tag table through a write lane that carries no write-back in that cycle. Otherwise it waits in the allocation queue of 64 requests, in arrival order. A request that finds the queue full is not entered: its tag is marked untracked and a tracking overflow is reported. A completion whose beat is presented at least 8 cycles after its request header, with the allocation queue empty, is checked against that request. A completion for a request that still waits in the queue is reported as unexpected, so the root port's shortest round trip must exceed the longest queue wait that its traffic causes. A request presented in the same cycle as, or after, the beat that carries the last completion of an earlier use of its tag is entered, and that completion's clear never removes it.
+A request is written into the tag table through a write lane that carries no write-back in that cycle. Completions that leave their entry unchanged or end it take no write lane. Otherwise it waits in the allocation queue of 64 requests, in arrival order. A request that finds the queue full is not entered: its tag is marked untracked and a tracking overflow is reported. A completion whose beat is presented at least 8 cycles after its request header, with the allocation queue empty, is checked against that request. A completion for a request that still waits in the queue is reported as unexpected, so the root port's shortest round trip must exceed the longest queue wait that its traffic causes. A request presented in the same cycle as, or after, the beat that carries the last completion of an earlier use of its tag is entered, and that completion's clear never removes it.
 
 Completion checks
 -----------------
@@ -446,25 +446,25 @@ Completions are not flagged in two cases, and are then counted as completions on
 Completion timeout
 ------------------
 
-A tick is ``cfg_tick_div`` + 1 cycles. Each entry keeps the 8-bit tick count at which it was written. The scan visits one tag a cycle, so each tag once in 128 cycles, and a valid entry times out when the ticks since it was written reach ``cfg_timeout``. The entry is then cleared and a completion timeout is reported. Because a request can be written just before a tick, that happens between ``cfg_timeout`` - 1 ticks plus one cycle and ``cfg_timeout`` ticks plus 128 cycles after the request was written. An allocation to the same tag in the same cycle wins over the timeout clear. An untracked mark is cleared silently at its timeout. ``cfg_timeout`` must be at least 2, (``cfg_timeout`` - 1) x (``cfg_tick_div`` + 1) must be at least 8 cycles, and (256 - ``cfg_timeout``) x (``cfg_tick_div`` + 1) must be at least 256 cycles. The limit should be no longer than the root port's own completion timeout, because a tag that the root port reissues after its own timeout is otherwise reported as a tracking overflow.
+A tick is ``cfg_tick_div`` + 1 cycles. Each entry keeps the 8-bit tick count at which it was written. The scan visits one tag a cycle and each tag every 128 cycles, in an order that is free. A valid entry times out when the ticks since it was written reach ``cfg_timeout``. The entry is then cleared and a completion timeout is reported. Because a request can be written just before a tick, the scan reads a timed-out tag between ``cfg_timeout`` - 1 ticks and ``cfg_timeout`` ticks plus 128 cycles after the request was written. An allocation to the same tag in the same cycle wins over the timeout clear. A request written while a timeout of its tag is under way is reported either as a tracking overflow or by that timeout, never both, and its entry is kept. An untracked mark is cleared silently at its timeout. ``cfg_timeout`` must be at least 2, (``cfg_timeout`` - 1) x (``cfg_tick_div`` + 1) must be at least 8 cycles, and (256 - ``cfg_timeout``) x (``cfg_tick_div`` + 1) must be at least 256 cycles. The limit should be no longer than the root port's own completion timeout, because a tag that the root port reissues after its own timeout is otherwise reported as a tracking overflow.
 
 Delivery descriptors and ordering
 ---------------------------------
 
-``dlv_kind`` codes each delivered TLP: 0 posted request, 1 read completion, 2 I/O or configuration write completion, 3 non-posted request. A TLP is delivered no earlier than 8 cycles after the beat that carries its header. Every received posted request is entered into the ordering window with its sequence number, requester ID and TC. Each delivery slot is handled in slot order, and slot 0's release of its entry happens before slot 1 is checked.
+``dlv_kind`` codes each delivered TLP: 0 posted request, 1 read completion, 2 I/O or configuration write completion, 3 non-posted request. A TLP is delivered no earlier than 8 cycles after the beat that carries its header, at the pins of either level. Every received posted request is entered into the ordering window with its sequence number, requester ID and TC. Each delivery slot is handled in slot order, and slot 0's release of its entry happens before slot 1 is checked.
 
 A delivered posted request or read completion X is an ordering violation when a valid window entry E, other than X's own, has X's TC, is older than X (X's sequence number less E's is between 1 and 32,767 modulo 65536), X has no relaxed-ordering attribute, and not (X has ID-based ordering and E's requester ID differs from X's ID). I/O and configuration write completions and non-posted requests are not checked. A delivered posted request then releases its own entry. If it has none, the dropped-posted count is decremented while above zero. Otherwise it is reported as an ordering violation, unless the port is in its recovery period. At most one violation is reported for each delivery.
 
 A descriptor with ``dlv_discard`` set reports a TLP that the reorder queue discarded, and is never checked. A discarded posted request releases the entry with its sequence number, or, when there is none, decrements the dropped-posted count while above zero. A discard of any other kind changes nothing but the delivery count.
 
-A posted request that finds the window full is not entered. The dropped-posted count is incremented and a tracking overflow is reported. Ordering results are marked incomplete (``evt_incomplete``, and bit 7 of a record's word 0) while the count is above zero. The window holds ``PW_WINDOW`` entries, 16 in this design. At two posted starts a beat it covers ``PW_WINDOW``/2 cycles from arrival to delivery.
+A posted request that finds the window full is not entered. The dropped-posted count is incremented and a tracking overflow is reported. Ordering results are marked incomplete (``evt_incomplete``, and bit 7 of a record's word 0) while the count is above zero. The window holds ``PW_WINDOW`` entries, 16 in this design. At two posted starts a beat it covers ``PW_WINDOW``/2 cycles from arrival to delivery at the top's pins, and ``PW_WINDOW``/2 + 1 at the partition's.
 
 Reset, flush and recovery
 -------------------------
 
 The partition samples ``rst`` into a register. Let edge A be the first rising edge of ``clk`` at which ``rst`` is sampled low. Inputs captured at edge A + 1 and later are observed. The cycle stamp counts edges from A, so a beat captured at edge A + k has arrival stamp k.
 
-A reset clears the ordering window, the dropped-posted count, the tag table's valid, untracked and written-since-reset bits, the allocation queue, the record queue and the cycle stamp. A one-cycle ``cfg_flush`` pulse does the same except for the cycle stamp and the record queue. Beats and descriptors presented within 8 cycles after a flush may be handled either way.
+A reset clears the ordering window, the dropped-posted count, the tag table's valid, untracked and written-since-reset bits, the allocation queue, the record queue and the cycle stamp. A one-cycle ``cfg_flush`` pulse does the same except for the cycle stamp and the record queue. Beats and descriptors presented within 8 cycles after a flush may be handled either way, as may a beat presented one cycle before a flush, and a descriptor or request presented with it.
 
 A recovery period starts after every reset and flush and lasts ``cfg_timeout`` ticks, to within one tick. During it, completions to tags not written since then and delivered posted requests that miss the window are counted but not flagged, because their requests and entries may predate the reset. A posted request that misses the window during recovery and is older than the first posted request entered since the reset or flush was received before it, so it leaves the dropped-posted count unchanged. ``evt_recovery`` is 1 during the period.
 
@@ -541,7 +541,7 @@ Each report forms a record of eight 32-bit words. Reports decided in one cycle a
      - port (``cfg_port``)
    * - 0
      - 6
-     - lane or slot
+     - lane or slot (0 for a timeout)
    * - 0
      - 7
      - ordering results incomplete
@@ -553,7 +553,7 @@ Each report forms a record of eight 32-bit words. Reports decided in one cycle a
      - the tag (completion classes, timeout, request overflow), or the sequence number (ordering, malformed, posted overflow)
    * - 1
      - 31:0
-     - expected values: remaining count in 12:0 and expected lower address in 19:13 for completion classes 1 to 5 (zero for class 0); for an ordering violation, one violating entry's sequence number in 15:0 and requester ID in 31:16 (which entry is free; zero for a posted request missing from the window); zero otherwise
+     - expected values: remaining count in 12:0 and expected lower address in 19:13 for completion classes 1 to 5 (zero for class 0); for an ordering violation, one violating entry's sequence number in 15:0 and requester ID in 31:16 (which entry is free; zero for a posted request that is missing from the window and passes no entry); zero otherwise
    * - 2
      - 31:0
      - arrival stamp: of the beat, the descriptor or the request, or the scan cycle for a timeout
@@ -673,14 +673,14 @@ Addresses are byte addresses. Reset values are those after a ``clk`` reset.
      - undefined
      - word w (0 to 7) of log record r (0 to 255)
 
-The header log keeps the first 256 unmasked records after a reset or a clear, in the order their last words arrive at the top. Records of different ports that complete in the same cycle are written in an order that is free. A class's mask is applied when the record's last word arrives. Counters and STATUS bits change two cycles after the partition's ``evt_count``, and a STATUS bit is set when counter c of its port increments while class c is not masked. Write data bits outside a register's fields are ignored and read back as 0, and ``csr_rdata`` is 0 on a write's acknowledge. A record that arrives while the log is full increments LOG_OVERFLOW. A log entry at or above LOG_COUNT reads an undefined value.
+The header log keeps the first 256 unmasked records after a reset or a clear, in the order their last words arrive at the top. The log takes a record, and LOG_COUNT or LOG_OVERFLOW counts it, at most 6 cycles after its word 7 leaves its partition. Records of different ports that complete in the same cycle are written in an order that is free. A class's mask is applied when the record's last word arrives. Counters and STATUS bits change three cycles after the partition's ``evt_count``, and a STATUS bit is set when counter c of its port increments while class c is not masked. Write data bits outside a register's fields are ignored and read back as 0, and ``csr_rdata`` is 0 on a write's acknowledge. An unmasked record that arrives while the log is full increments LOG_OVERFLOW. A log entry at or above LOG_COUNT reads an undefined value.
 
 Where two requests meet on one register, the outcome is fixed. A counter clear and an increment in the same cycle leave the counter at 0. A status bit's clear and a new report of its class in the same cycle leave the bit set. A log clear and a record arriving in the same cycle leave the log empty, and that record is lost without being counted. A flush and a beat of that port in the same cycle are covered by the flush rule above.
 
 RAS lines
 ---------
 
-``ras_fatal``, ``ras_nonfatal`` and ``ras_corrected`` are levels, registered at the pins. Each is 1 while any port's STATUS bit of a class whose SEVERITY is 3, 2 or 1, respectively, is set. MASK acts on what sets a STATUS bit, so masking a class does not lower a line whose bit is already set. A change of TICK_DIV or TIMEOUT applies to a recovery period already running. Clearing the status bits lowers the line two cycles later.
+``ras_fatal``, ``ras_nonfatal`` and ``ras_corrected`` are levels, registered at the pins. Each is 1 while any port's STATUS bit of a class whose SEVERITY is 3, 2 or 1, respectively, is set. MASK acts on what sets a STATUS bit, so masking a class does not lower a line whose bit is already set. A change of TICK_DIV or TIMEOUT applies to a recovery period already running. A line follows its STATUS bits two cycles later, so it rises 5 cycles after the ``evt_count`` that sets one of them. Clearing the status bits lowers the line two cycles later.
 
 Resets at the top
 -----------------

@@ -523,7 +523,7 @@ The models settled these rules, which the design follows:
 * A completion's first beat arrives at least 4 cycles after its request's allocation is written, and the timeout limit is at least 4 cycles, so a tag is never allocated twice within 4 cycles. An allocation cancels the write and the forward of every older event of its tag still in the pipeline. A cancelled event that is still forwarded would override the new entry, and two counterexamples failed that way at spacings of 2 and 3 cycles.
 * When both slots carry completions for one tag, the pair's result is written through lane 1, also when slot 1 changes nothing.
 * The timeout scan behaves as a third lane. Its clear is forwarded as a cleared valid from cycles 4, 5 and 6, so a scan that reads a tag while its last completion is in cycle 5 reports no timeout.
-* A request whose entry is valid is reported as a tracking overflow only when no completion or timeout of its tag is in flight, since those may be ending the entry.
+* A request whose entry is valid is reported as a tracking overflow only when no completion of its tag is in flight, since it may be ending the entry. A request written while a timeout of its tag is under way is reported either as a tracking overflow or by that timeout, never both, and its entry is kept.
 * A discard that matches no window entry decrements the dropped-posted count only for a posted request.
 * During recovery, a posted request older than the first posted request entered since the reset or flush leaves the dropped-posted count unchanged.
 
