@@ -130,7 +130,7 @@ The plan was reviewed before design work by checking concrete cases against it. 
    * - F3
      - The views give the partition's clock insertion as 235 to 296 ps at SS, while its flops are clocked at 300 to 350 ps. A top balanced to the views leaves its own flops 55 to 65 ps early, and the receive and request inputs, whose top path is only a port buffer and strip wire of about 11 ps at FF, then miss hold.
      - high
-     - The top balances to the routed partition's own mean clock arrival at its registers, written with the views for each corner. Receive and request hold is timed flat at FF, and the south strip may hold their hold delay cells.
+     - The top balances to the routed partition's own mean clock arrival at its registers, written with the views for each corner. Receive and request hold is timed flat at FF, and the south strip may hold their hold buffers.
      - flat timing of the routed levels at SS and FF across every partition edge, and the top's hold at FF in ``signoff run``
    * - F4
      - An area limit of 113,000 um2 with the ratio held to 1.58 to 1.62 left the channels and strips about 4.3 um of growth in all, while the congestion of the soft-channel trial had not been located. Channels of 5.184 um already give 1.625:1.

@@ -59,7 +59,7 @@ Each port budget counts from the mean arrival of the port's clock at the registe
 Resets
 ------
 
-``rst_n`` resets the core domain and ``csr_rst_n`` the register port. Both are active low and can be asserted and released at any time, with no relation to either clock. Each pin reaches only the two flops of its synchronizer, which asserts at once and releases on the second edge of its clock. The constraints bound the path from each pin to its synchronizer at 1.0 ns with no hold check. All other flops are reset synchronously, and the clock of a domain must therefore run while its reset is asserted. The specification gives no shortest assertion, and that figure is open.
+``rst_n`` resets the core domain and ``csr_rst_n`` the register port. Both are active low and can be asserted and released at any time, with no relation to either clock. Each pin reaches only the two flops of its synchronizer, which asserts at once and releases on the second edge of its clock. The constraints bound the path from each pin to its synchronizer at 1.0 ns with no hold check. The core reset from its synchronizer also clears the bridge's acknowledge synchronizer (two ``csr_clk`` flops) at once, so that an access pending at a core reset is acknowledged only after it. All other flops are reset synchronously, and the clock of a domain must therefore run while its reset is asserted. The specification gives no shortest assertion, and that figure is open.
 
 Edge 1 is the first rising edge of a domain's clock at which its reset is sampled high. The block then comes out of reset as follows.
 

@@ -25,7 +25,7 @@ Clocks and resets
      - 10.000 ns
      - register bridge, ``csr_*`` ports, scan chain 8
 
-The two clocks are asynchronous. ``rst_n`` and ``csr_rst_n`` are active low and asynchronous at the top's pins. Each is synchronized into its own domain by two flip-flops, and every other flip-flop of the design is reset synchronously by the result.
+The two clocks are asynchronous. ``rst_n`` and ``csr_rst_n`` are active low and asynchronous at the top's pins. Each is synchronized into its own domain by two flip-flops. The core reset from its synchronizer also clears the two flip-flops of the register bridge's acknowledge synchronizer at once, and every other flip-flop of the design is reset synchronously.
 
 Top-level ports (``privet_tlc``)
 --------------------------------

@@ -132,7 +132,7 @@ Top ``privet_tlc``
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` clocks everything but the register side of the bridge. ``csr_clk`` clocks the register side and scan chain 8. The only signals that cross between the two are the bridge's request and acknowledge levels, each through a two-flop ``tlc_sync``, and the address, write data and read data that they qualify. The held values are stable for at least two cycles of the receiving clock before they are used. The core-reset level is synchronized into ``csr_clk`` so that the bridge holds an access while the core side is in reset.
+``clk`` clocks everything but the register side of the bridge. ``csr_clk`` clocks the register side and scan chain 8. The only signals that cross between the two are the bridge's request and acknowledge levels, each through a two-flop ``tlc_sync``, and the address, write data and read data that they qualify. The held values are stable for at least two cycles of the receiving clock before they are used. The core-reset level is synchronized into ``csr_clk`` so that the bridge takes no new access while the core side is in reset. The core reset, as its synchronizer asserts it, also clears both flops of the acknowledge synchronizer at once, without a ``csr_clk`` edge, and the core side's acknowledge register from the next ``clk`` edge. An acknowledge already on its way is then lost, the request stays pending, and the core side performs it again after the reset. The acknowledge is low when the clear is released, because the core side's own reset leaves a cycle later.
 
 Each level's clock tree is built after placement, on M4 to M6 in the partition and M4 to M7 at the top, with BUFx4 to BUFx12f buffers and a double-spaced rule on the root net only. The partition's tree has 116 gated branches (allocation-queue entries, header stages, beat copies, window entries, record queue and the macro wrappers). After the tree, its flops are clocked between 300 and 350 ps after the clock pin at SS, and the views give 235 to 296 ps at the pin's load.
 
@@ -196,7 +196,7 @@ The die is 10.368 + 4 x (85.968 + 4.32) + 52 = 423.52 um wide and 6 + 229.23 + 2
      - on the south edge, port 0 to 3 west to east, from x = 10.368
    * - south strip
      - 6.0 high
-     - ``rx`` and ``req`` port buffers, each pin under the partition pin that it feeds, and their hold delay cells
+     - ``rx`` and ``req`` port buffers, each pin under the partition pin that it feeds, and their hold buffers
    * - north channel
      - 27.6 high
      - ``dlv`` port buffers, interface pipeline registers, registers and counters, clock spine, buses to the east column
@@ -216,7 +216,7 @@ The die is 10.368 + 4 x (85.968 + 4.32) + 52 = 423.52 um wide and 6 + 229.23 + 2
      - 423.52 x 262.83
      - 1.61:1, long side south
 
-The die height is the south strip, a partition and the north channel. The keep-out keeps the plan's share of the die at the east column's width. The channels keep their rows under soft placement blockages, so global placement leaves them to the wires while clock and repair buffers can stand in them. The south strip has a partial blockage of 30% during global placement, so that it holds the port buffers and their delay cells and no other unit's cells, which would otherwise take it as the short way between the east column and the west strip. Global placement at a density of 0.65 then puts the log in the east column and the registers and counters in the north channel, beside the event registers that feed them, and the bridge in the west strip. Two groups of registers are placed by the floorplan and stay there. The log's control registers (its copy of the core reset, pointers, counts and the register port's request, 117 in all) stand above the log's SRAMs, because placed freely they joined the registers that read them in the north channel, and the overflow count's enable then crossed 170 um twice in one cycle. The bridge's result registers (33) stand in the north channel 110 um west of the east column, between the registers' reply and the log's read data. They take the reply in one cycle and hand it to the register side under the crossing bound of one core period. Placed freely they spread along the south strip, the short way from the east column to the west strip.
+The die height is the south strip, a partition and the north channel. The keep-out keeps the plan's share of the die at the east column's width. The channels keep their rows under soft placement blockages, so global placement leaves them to the wires while clock and repair buffers can stand in them. The south strip has a partial blockage of 30% during global placement, so that it holds the port buffers and their hold buffers and no other unit's cells, which would otherwise take it as the short way between the east column and the west strip. Global placement at a density of 0.65 then puts the log in the east column and the registers and counters in the north channel, beside the event registers that feed them, and the bridge in the west strip. Two groups of registers are placed by the floorplan and stay there. The log's control registers (its copy of the core reset, pointers, counts and the register port's request, 117 in all) stand above the log's SRAMs, because placed freely they joined the registers that read them in the north channel, and the overflow count's enable then crossed 170 um twice in one cycle. The bridge's result registers (33) stand in the north channel 110 um west of the east column, between the registers' reply and the log's read data. They take the reply in one cycle and hand it to the register side under the crossing bound of one core period. Placed freely they spread along the south strip, the short way from the east column to the west strip.
 
 No horizontal routing layer crosses a partition, so a net between two channels, or between a channel and the west strip, runs up to the north channel or down to the south strip and back. Slew and setup repair set their repeaters on straight trees, and the legalizer puts a repeater that lands over a partition into the nearest channel at the same height, halfway down. In trial-14 the bridge's result registers reached the west strip through such repeaters in the channels east of ports 1 and 0, and their inputs had up to 367.5 ps of slew at SS, 128 ps more than global route's estimate. After each slew repair at the top, every buffer or inverter in a channel between partitions is moved straight up to the north channel, or down to the south strip, where that shortens its nets' wires along the paths the router can take by more than 10 um, and the same repair then runs again on the shorter wires. In trial-15 454 repeaters moved at placement, saving 42,377 um of wire, and global route's setup slack rose from +20.6 to +51.0 ps.
 
@@ -343,7 +343,7 @@ Stages. Each stage is one script in ``flow/stages`` that reads the database of t
      - detailed route, antenna check (the kit has no antenna rules)
    * - ``5_eco``
      - ``eco.tcl``
-     - extracts the routed layout in a session of its own, which writes only the SPEF; then, on that SPEF, swaps the cells of failing setup paths for their SLVT twins with the same footprint (a swap that worsens hold is taken back), sizes up the driver of each pin within 10 ps of the slew limit at SS, gives each load that lies more than 100 um from its driver along the way the router can take (through the north channel or the south strip between two partitions' sides), and whose slew is still over 75% of the limit, a buffer halfway along that way (``eco_split_um``, ``eco_split_margin_ps``), since routing every signal net again moved such a slew by up to 144 ps in trial-17, adds hold delay cells, legalizes only the new and resized cells, each with two free sites either side, with every other cell locked, and routes again the nets on them and the signal nets of the cells beside them (``eco_reroute edited``, the default) or every signal net on its global route, the clock nets keeping their wires (``eco_reroute signal``). A block's setup can turn the cell edits off (``eco_cell_edits 0``). The top routes every signal net again: routing the edited cells' nets alone stopped three times on one log flop's scan input with no access point (DRT-1231, trial-14b and trial-15). The top's final stage takes it; the partition's takes its detailed route unless ``FINAL_FROM=5_eco`` is given
+     - extracts the routed layout in a session of its own, which writes only the SPEF; then, on that SPEF, swaps the cells of failing setup paths for their SLVT twins with the same footprint (a swap that worsens hold is taken back), sizes up the driver of each pin within 10 ps of the slew limit at SS, gives each load that lies more than 100 um from its driver along the way the router can take (through the north channel or the south strip between two partitions' sides), and whose slew is still over 75% of the limit, a buffer halfway along that way (``eco_split_um``, ``eco_split_margin_ps``), since routing every signal net again moved such a slew by up to 144 ps in trial-17, adds hold buffers, legalizes only the new and resized cells, each with two free sites either side, with every other cell locked, and routes again the nets on them and the signal nets of the cells beside them (``eco_reroute edited``, the default) or every signal net on its global route, the clock nets keeping their wires (``eco_reroute signal``). A block's setup can turn the cell edits off (``eco_cell_edits 0``). The top routes every signal net again: routing the edited cells' nets alone stopped three times on one log flop's scan input with no access point (DRT-1231, trial-14b and trial-15). The top's final stage takes it; the partition's takes its detailed route unless ``FINAL_FROM=5_eco`` is given
    * - ``6_final``
      - ``final.tcl``
      - fillers and decaps, supply connections, DEF, netlist without taps and fillers, SDC, SPEF, GDS by KLayout
@@ -522,7 +522,7 @@ The models settled these rules, which the design follows:
 
 * A completion's first beat arrives at least 4 cycles after its request's allocation is written, and the timeout limit is at least 4 cycles, so a tag is never allocated twice within 4 cycles. An allocation cancels the write and the forward of every older event of its tag still in the pipeline. A cancelled event that is still forwarded would override the new entry, and two counterexamples failed that way at spacings of 2 and 3 cycles.
 * When both slots carry completions for one tag, the pair's result is written through lane 1, also when slot 1 changes nothing.
-* The timeout scan behaves as a third lane. Its clear is forwarded as a cleared valid from cycles 4, 5 and 6, so a scan that reads a tag while its last completion is in cycle 5 reports no timeout.
+* The timeout scan behaves as a third lane. Its clear is forwarded as a cleared valid from cycles 4, 5 and 6, so a scan that reads a tag while its last completion is in cycle 4 or 5 reports no timeout. A scan that reads it while the completion is in cycle 3, the cycle after the completion's own read, decides while the completion is in cycle 4, and neither sees the other. Both reach the write stage together, and the timeout is not reported when a completion lane's write there ends the same tag, since the completion read the table first. A completion that leaves the entry live does not stop the timeout.
 * A request whose entry is valid is reported as a tracking overflow only when no completion of its tag is in flight, since it may be ending the entry. A request written while a timeout of its tag is under way is reported either as a tracking overflow or by that timeout, never both, and its entry is kept.
 * A discard that matches no window entry decrements the dropped-posted count only for a posted request.
 * During recovery, a posted request older than the first posted request entered since the reset or flush leaves the dropped-posted count unchanged.
