@@ -41,6 +41,7 @@
       "+test=requests",
       "+test=ordering",
       "+test=timeout",
+      "+test=scan_race",
       "+test=overflow",
       "+test=reset",
       "+test=review",

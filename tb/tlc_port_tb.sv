@@ -104,6 +104,22 @@ module tlc_port_tb;
     bit unchecked;
   endclass
 
+  // one read of the scan race run, its completions placed by their offset
+  // before the scan visit of its tag
+  class race_point;
+    int        tag;
+    int        dwords;
+    int        visit = -1;
+    int        request_at;
+    int        offset[$];
+    int        slot[$];
+    int        arrival[$];
+    int        verdict[$];
+    int        scan_read[$];
+    int        scan_verdict[$];
+    read_state read;
+  endclass
+
   typedef struct {
     int due;
     int seq;
@@ -1440,6 +1456,331 @@ module tlc_port_tb;
       end
     endtask
 
+    // scan race placement
+    int race_phase[int];
+    int race_free[int];
+    int race_uses[int];
+    bit race_requests[int];
+    bit race_beats[int];
+    int race_offers[$];
+
+    // A request 140 cycles ahead of a scan visit has aged by that visit and
+    // not by the visit before, which comes 12 cycles after the request. The
+    // entry is written 5 cycles after the request and, at 3 ticks of 4
+    // cycles, ages 9 to 12 cycles after that.
+    int race_lead = 140;
+
+    function race_point race_shape(int dwords, int offset, int slot, bit pair = 0, int last_offset = 0,
+                                  int last_slot = 0);
+      race_point point = new();
+      point.dwords = dwords;
+      point.offset.push_back(offset);
+      point.slot.push_back(slot);
+      if (pair) begin
+        point.offset.push_back(last_offset);
+        point.slot.push_back(last_slot);
+      end
+      return point;
+    endfunction
+
+    // Record offers that the read may cause. A completion that reads the
+    // table in the cycle before the scan is counted too, so that a wrong
+    // timeout for it still finds the record queue free.
+    function void race_records(race_point point, int visit, ref int offers[$]);
+      bit late = 0;
+      offers.delete();
+      foreach (point.offset[i])
+        if (point.offset[i] <= 3) begin
+          offers.push_back(visit - point.offset[i] + 5);
+          late = 1;
+        end
+      if (late)
+        offers.push_back(visit + 2);
+    endfunction
+
+    function bit race_fits(race_point point, int tag, int visit);
+      int offers[$];
+      if (visit - race_lead < race_free[tag] || race_requests.exists(visit - race_lead))
+        return 0;
+      foreach (point.offset[i])
+        if (race_beats.exists(visit - point.offset[i]))
+          return 0;
+      race_records(point, visit, offers);
+      foreach (offers[i])
+        foreach (race_offers[k])
+          if (offers[i] > race_offers[k] - 16 && offers[i] < race_offers[k] + 16)
+            return 0;
+      return 1;
+    endfunction
+
+    // earliest visit of any tag with a known scan cycle at which the read fits
+    function void race_place(race_point point, int start);
+      int best_tag = -1;
+      int best_visit = 0;
+      int last = 0;
+      int offers[$];
+
+      foreach (race_phase[tag]) begin
+        int visit = race_phase[tag];
+        int earliest = race_free[tag] > start ? race_free[tag] : start;
+        while (visit - race_lead < earliest)
+          visit += 128;
+        for (int tries = 0; tries < 64 && !race_fits(point, tag, visit); tries++)
+          visit += 128;
+        if (race_fits(point, tag, visit) && (best_tag < 0 || visit < best_visit)) begin
+          best_tag = tag;
+          best_visit = visit;
+        end
+      end
+      if (best_tag < 0) begin
+        fail("bench: no place for a scan race read");
+        return;
+      end
+
+      point.tag = best_tag | ((race_uses[best_tag] % 8) << 7);
+      race_uses[best_tag]++;
+      point.visit = best_visit;
+      point.request_at = best_visit - race_lead;
+      race_requests[point.request_at] = 1;
+      foreach (point.offset[i]) begin
+        int at = best_visit - point.offset[i];
+        point.arrival.push_back(at);
+        point.verdict.push_back(-1);
+        race_beats[at] = 1;
+        if (at > last)
+          last = at;
+      end
+      race_records(point, best_visit, offers);
+      foreach (offers[i])
+        race_offers.push_back(offers[i]);
+      if (offers.size() > 0 && best_visit > last)
+        last = best_visit;
+      race_free[best_tag] = last + 8;
+    endfunction
+
+    // last completions swept across the timeout scan
+    task run_scan_race();
+      race_point learning[$];
+      race_point reads[$];
+      race_point all[$];
+      int class_records[COUNTERS];
+      bit [127:0] tlp;
+      int start;
+      int finish = 0;
+      int requests = 0;
+      int completions = 0;
+      int accepted = 0;
+      int unexpected = 0;
+      int broken = 0;
+      int failures_before;
+
+      configure(0, 3, 3);
+      reset_port(4);
+      while (model.recovery_at(now()) != 0)
+        idle(8);
+      failures_before = failures.size();
+
+      // scan cycle of 16 tags from plain timeouts, four tags a scan period
+      // so that the record queue never overflows
+      for (int batch = 0; batch < 4; batch++) begin
+        for (int i = 0; i < 4; i++) begin
+          race_point point = new();
+          point.tag = 5 + 8 * batch + 32 * i;
+          point.dwords = 1;
+          point.request_at = now();
+          point.read = new_read(point.tag, 1, 4'hF, 4'h0, random_range(0, 31), tlp);
+          put_req(0, tlp);
+          learning.push_back(point);
+          requests++;
+          tick();
+        end
+        idle(146);
+      end
+      idle(20);
+      foreach (records[r])
+        if (records[r].word[0][3:0] == 6)
+          foreach (learning[i])
+            if (records[r].word[0][31:16] == learning[i].tag && !race_phase.exists(learning[i].tag)) begin
+              race_phase[learning[i].tag] = records[r].word[2];
+              race_free[learning[i].tag] = 0;
+              race_uses[learning[i].tag] = 1;
+            end
+
+      // one completion at every offset from 8 to 148 cycles after its request
+      for (int offset = race_lead - 8; offset >= -8; offset--)
+        reads.push_back(race_shape(1, offset, 0));
+
+      // slot 1 near the visit
+      for (int offset = 6; offset >= -1; offset--)
+        reads.push_back(race_shape(1, offset, 1));
+
+      // a partial completion, then the last
+      reads.push_back(race_shape(2, 3, 0, 1, -10, 0));
+      reads.push_back(race_shape(2, 6, 0, 1, 3, 0));
+      reads.push_back(race_shape(2, 4, 0, 1, 3, 1));
+      reads.push_back(race_shape(2, 3, 0, 1, 3, 1));
+      reads.push_back(race_shape(2, 3, 0, 1, 2, 1));
+      reads.push_back(race_shape(2, 5, 1, 1, 1, 0));
+      reads.push_back(race_shape(2, 2, 0, 1, -6, 1));
+      reads.push_back(race_shape(2, 12, 0, 1, 4, 0));
+
+      start = now() + 8;
+      foreach (reads[i]) begin
+        race_place(reads[i], start);
+        foreach (reads[i].arrival[k])
+          if (reads[i].arrival[k] > finish)
+            finish = reads[i].arrival[k];
+        if (reads[i].visit > finish)
+          finish = reads[i].visit;
+      end
+
+      // requests on slot 0, completions in their planned slots
+      while (now() <= finish) begin
+        foreach (reads[i])
+          if (reads[i].request_at == now()) begin
+            reads[i].read = new_read(reads[i].tag, reads[i].dwords, 4'hF, reads[i].dwords > 1 ? 4'hF : 4'h0,
+                                     random_range(0, 31), tlp);
+            put_req(0, tlp);
+            requests++;
+          end
+        for (int slot = 0; slot < 2; slot++)
+          foreach (reads[i])
+            foreach (reads[i].arrival[k])
+              if (reads[i].arrival[k] == now() && reads[i].slot[k] == slot) begin
+                bit last;
+                void'(put_rx(slot, 1 + 8 * slot, fragment(reads[i].read, 4, last)));
+                completions++;
+              end
+        tick();
+      end
+      idle(72);
+      checking = 0;
+
+      // each record to its read: a timeout by tag, a completion by tag, arrival and slot
+      all = {learning, reads};
+      for (int c = 0; c < COUNTERS; c++)
+        class_records[c] = 0;
+      foreach (records[r]) begin
+        bit [31:0] first = records[r].word[0];
+        int arrival = records[r].word[2];
+        int owner = -1;
+        if (first[3:0] < COUNTERS)
+          class_records[first[3:0]]++;
+        if (first[3:0] == 6) begin
+          foreach (all[i])
+            if (all[i].tag == first[31:16] && all[i].request_at <= arrival &&
+                (owner < 0 || all[i].request_at > all[owner].request_at))
+              owner = i;
+          if (owner >= 0) begin
+            all[owner].scan_read.push_back(arrival);
+            all[owner].scan_verdict.push_back(records[r].word[3]);
+          end
+        end
+        else if (first[3:0] <= 5)
+          foreach (all[i])
+            foreach (all[i].arrival[k])
+              if (all[i].tag == first[31:16] && all[i].arrival[k] == arrival && all[i].slot[k] == first[6]) begin
+                all[i].verdict[k] = first[3:0];
+                owner = i;
+              end
+        if (owner < 0)
+          fail($sformatf("scan race: record of class %0d, tag 0x%0h, arrival %0d belongs to no read", first[3:0],
+                         first[31:16], arrival));
+      end
+
+      foreach (all[i]) begin
+        race_point point = all[i];
+        int count = point.arrival.size();
+        int taken = 0;
+        bit ended;
+        bit wrong = 0;
+        string name = $sformatf("scan race: tag 0x%0h requested at %0d", point.tag, point.request_at);
+
+        while (taken < count && point.verdict[taken] < 0)
+          taken++;
+        for (int k = 0; k < count; k++)
+          if (point.verdict[k] > 0) begin
+            fail($sformatf("%s: completion at %0d reported as class %0d", name, point.arrival[k], point.verdict[k]));
+            wrong = 1;
+          end
+          else if (k > taken && point.verdict[k] < 0) begin
+            fail($sformatf("%s: completion at %0d accepted after an unexpected one", name, point.arrival[k]));
+            wrong = 1;
+          end
+        accepted += taken;
+        unexpected += count - taken;
+        ended = count > 0 && taken == count;
+        if ($test$plusargs("dump")) begin
+          string line = name;
+          foreach (point.arrival[k])
+            line = {line, point.verdict[k] < 0 ? $sformatf(", slot %0d at %0d accepted", point.slot[k], point.arrival[k])
+                                               : $sformatf(", slot %0d at %0d class %0d", point.slot[k], point.arrival[k],
+                                                           point.verdict[k])};
+          foreach (point.scan_read[k])
+            line = {line, $sformatf(", timeout read at %0d", point.scan_read[k])};
+          $display("  %s, visit %0d", line, point.visit);
+        end
+
+        // exactly one of the last completion and the timeout ends the read
+        if (ended && point.scan_read.size() > 0) begin
+          fail($sformatf("%s: last completion at %0d accepted and timeout reported (scan read %0d, completion + %0d, verdict %0d)",
+                         name, point.arrival[count-1], point.scan_read[0], point.scan_read[0] - point.arrival[count-1],
+                         point.scan_verdict[0]));
+          broken++;
+          continue;
+        end
+        if (!ended && point.scan_read.size() == 0) begin
+          if (count > 0)
+            fail($sformatf("%s: completion at %0d unexpected and no timeout reported", name, point.arrival[taken]));
+          else
+            fail($sformatf("%s: no timeout reported", name));
+          broken++;
+          continue;
+        end
+        if (point.scan_read.size() > 1) begin
+          fail($sformatf("%s: %0d timeouts reported", name, point.scan_read.size()));
+          broken++;
+          continue;
+        end
+        if (wrong)
+          continue;
+
+        // table reads before the scan visit are accepted, later ones unexpected
+        for (int k = 0; k < count; k++) begin
+          if (point.arrival[k] + 2 < point.visit && point.verdict[k] >= 0)
+            fail($sformatf("%s: completion at %0d read the table before the scan visit at %0d and was unexpected",
+                           name, point.arrival[k], point.visit));
+          if (point.arrival[k] + 2 > point.visit && point.verdict[k] < 0)
+            fail($sformatf("%s: completion at %0d read the table after the scan visit at %0d and was accepted",
+                           name, point.arrival[k], point.visit));
+        end
+
+        // the timeout record
+        if (point.scan_read.size() == 0)
+          continue;
+        if (point.scan_verdict[0] != point.scan_read[0] + 2)
+          fail($sformatf("%s: timeout verdict %0d for scan read %0d", name, point.scan_verdict[0], point.scan_read[0]));
+        if (point.visit < 0 && (point.scan_read[0] < point.request_at + 14 || point.scan_read[0] > point.request_at + 145))
+          fail($sformatf("%s: timeout read at %0d, outside 14 to 145 cycles after the request", name, point.scan_read[0]));
+        if (point.visit >= 0 && point.scan_read[0] != point.visit)
+          fail($sformatf("%s: timeout read at %0d, scan visit at %0d", name, point.scan_read[0], point.visit));
+      end
+
+      // counters against the records and the stimulus
+      for (int c = 0; c < COUNTERS; c++) begin
+        int expected = c <= 8 ? class_records[c] : 0;
+        if (c == 10)
+          expected = completions;
+        if (c == 13)
+          expected = requests;
+        if (totals[c] != expected)
+          fail($sformatf("scan race: counter %0d summed %0d, expected %0d", c, totals[c], expected));
+      end
+
+      $display("scan race: %0d reads, %0d completions accepted, %0d unexpected, %0d timeouts, %0d records, %0d reads ended by both or neither, %0d mismatches",
+               all.size(), accepted, unexpected, class_records[6], records.size(), broken, failures.size() - failures_before);
+    endtask
+
     // window overflow, allocation queue overflow and record queue overflow
     task run_overflow();
       int seqs[$];
@@ -2095,6 +2436,7 @@ module tlc_port_tb;
       "requests": runs.run_requests();
       "ordering": runs.run_ordering();
       "timeout": runs.run_timeout();
+      "scan_race": runs.run_scan_race();
       "overflow": runs.run_overflow();
       "reset": runs.run_reset();
       "review": runs.run_review();
