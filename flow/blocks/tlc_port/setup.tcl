@@ -31,6 +31,31 @@ set place_density 0.62
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# south input band
+# Hold repair gives each receive and request input about four BUFx2, since
+# the flops beside the south pins see the clock about 40 ps after the mean
+# arrival that the input budgets count from. Placed at the design's density,
+# the 12 um beside the pins then stood at 82% to 97% after the tree and
+# global routing overflowed there. Global placement keeps that band at a
+# partial density, so the hold buffers find room, and the blockage goes
+# once it is done, since the legalizer would take it as a hard one.
+set south_band_um 12
+set south_band_density 35
+proc south_band_on {args} {
+  set core [[ord::get_db_block] getCoreArea]
+  create_blockage -max_density $::south_band_density \
+    -region [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [expr {[um [$core yMin]] + $::south_band_um}]]
+}
+proc south_band_off {args} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+trace add execution global_placement enter south_band_on
+trace add execution global_placement leave south_band_off
+
 # routing
 set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
 
