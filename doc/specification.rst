@@ -183,6 +183,8 @@ Floorplan
 
 The sizes come from the synthesized netlist with ``PW_WINDOW`` = 16. The partition has 57,978 cells, of which 50,514 are logic and 13,812 are flops, and 9,435 um2 of cell area. After the scan flops are swapped in and the tap and end cells are placed, its instances take 10,544 um2, of which 1,124 um2 are the four ``fakeregfile_128x64`` macros. At 54% that is a core of 19,526 um2. The die must be 1.58:1 to 1.62:1 with its long side south, which sets the partition's width. It is 85.968 um wide, a whole number of sites and of M3 and M5 track pairs, which keeps its 813 south-edge pins at about 9 a micron on the two layers. Its height is 229.23 um, a whole number of rows, and its core is 85.86 x 228.15 um at 53.8%.
 
+Global placement keeps the partition's 12 um beside its south pins at 35% density and lifts that limit before legalization. Hold repair adds about four BUFx2 to each receive and request input there, because those flops see the clock about 40 ps after the mean arrival that the input budgets count from. Placed at the design's density, the band reached 82% to 97% after hold repair and global routing overflowed in it.
+
 The die is 10.368 + 4 x (85.968 + 4.32) + 52 = 423.52 um wide and 6 + 229.23 + 27.6 = 262.83 um high, which is 1.61:1 and 111,315 um2.
 
 .. list-table::
