@@ -63,6 +63,7 @@
       "+test=reset_core",
       "+test=reset_csr",
       "+test=reset_read",
+      "+test=reset_access",
       "+test=flush",
       "+test=timeout",
       "+test=overflow"

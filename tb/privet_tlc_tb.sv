@@ -1904,6 +1904,34 @@ module privet_tlc_tb;
     if (core_x_check && $isunknown({ras_fatal, ras_nonfatal, ras_corrected}))
       mismatch("RAS line unknown");
 
+  // acknowledge against the core reset
+  bit reset_ack_check = 0;
+  bit core_in_reset = 0;
+  realtime core_fell_at = -1.0;
+  realtime ack_rose_at = -1.0;
+  realtime rdata_changed_at = -1.0;
+
+  always @(posedge csr_ack) begin
+    ack_rose_at = $realtime;
+    if (reset_ack_check && core_in_reset)
+      mismatch($sformatf("csr_ack rose %0.3f ns after rst_n fell, with the core side in reset",
+                         $realtime - core_fell_at));
+  end
+
+  // an event wait, because Verilator runs always @(csr_rdata) as combinational logic, which here reads nothing
+  initial
+    forever begin
+      @(csr_rdata);
+      rdata_changed_at = $realtime;
+    end
+
+  // clk and csr_clk edges never meet, so a change at either end of the
+  // acknowledge cycle comes from that csr_clk edge and is allowed
+  always @(negedge csr_ack)
+    if (reset_ack_check && rdata_changed_at > ack_rose_at + 0.0005 && rdata_changed_at < $realtime - 0.0005)
+      mismatch($sformatf("csr_rdata changed %0.3f ns into the acknowledge cycle, to 0x%08h",
+                         rdata_changed_at - ack_rose_at, csr_rdata));
+
 
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
@@ -2853,6 +2881,139 @@ module privet_tlc_tb;
     check_all("after reads", 0);
   endtask
 
+  // rst_n low for any length, released off the clk edges
+  task automatic core_reset_pulse(realtime length);
+    core_reset_assert();
+    core_fell_at = $realtime;
+    core_in_reset = 1;
+    #(length);
+    rst_n = 1'b1;
+    if (trace)
+      $display("%0.3f ns: rst_n high, edge 1 is edge %0d", $realtime, cycle + 1);
+    state.core_release(cycle + 1);
+
+    // out of reset after edge 3
+    repeat (3)
+      @(posedge clk);
+    core_in_reset = 0;
+    fork
+      begin
+        wait_cycles(5);
+        core_x_check = 1;
+      end
+    join_none
+  endtask
+
+  // the next request goes on the pins just after a csr_clk edge
+  task automatic csr_present_next();
+    if ($realtime != csr_free_at) begin
+      @(posedge csr_clk);
+      #(SAMPLE_DELAY);
+    end
+    csr_present_now = 1;
+  endtask
+
+  task automatic access_across_reset(bit write, logic [31:0] data, realtime offset, realtime length,
+                                     output logic [31:0] read_data, output string relation,
+                                     output realtime fall_after_ack);
+    bit error;
+    bit acked;
+    csr_present_next();
+    fork
+      csr_access(write, ADDR_TIMEOUT, data, read_data, error, acked);
+      begin
+        #(offset);
+        core_reset_pulse(length);
+      end
+    join
+    if (!acked || error)
+      mismatch($sformatf("access across the reset: acknowledge %0d, csr_err %0d", acked, error));
+    fall_after_ack = core_fell_at - ack_rose_at;
+    if (fall_after_ack > 0.0)
+      relation = $sformatf("%0.3f ns before rst_n fell", fall_after_ack);
+    else
+      relation = $sformatf("%0.3f ns after rst_n fell", -fall_after_ack);
+  endtask
+
+  task automatic test_reset_access();
+    realtime lengths[3];
+    lengths = '{1.3, 5.0, 100.0};
+    start_up();
+    reset_ack_check = 1;
+
+    // rst_n falls 1 ns later at each step, until it falls after the edge that samples csr_ack
+    foreach (lengths[index]) begin
+      realtime length;
+      realtime last_after[2];
+      realtime first_before[2];
+      length = lengths[index];
+      last_after = '{-1.0, -1.0};
+      first_before = '{-1.0, -1.0};
+      for (int step = 0; step < 120; step++) begin
+        realtime offset;
+        realtime fall_after_ack[2];
+        logic [31:0] data;
+        logic [31:0] held;
+        logic [31:0] expected;
+        string relation;
+        bit error;
+        bit acked;
+
+        // csr_req goes on the pins 1 ns after a csr_clk edge and is taken 9 ns later, so
+        // falls from 4.5 ns on start before the take and stay 0.4 ns clear of csr_clk edges
+        offset = 4.5 + real'(step);
+
+        // write, then TIMEOUT read back
+        state.phase = $sformatf("write, rst_n low %0.1f ns, falling %0.1f ns after csr_req", length, offset);
+        access_across_reset(1, 32'h0000_003F, offset, length, data, relation, fall_after_ack[0]);
+        if (data != '0)
+          mismatch($sformatf("write acknowledged with read data 0x%08h", data));
+        if (fall_after_ack[0] < 0.0)
+          state.apply_write(ADDR_TIMEOUT, 32'h0000_003F, 1'b0);
+        csr_present_next();
+        csr_access(0, ADDR_TIMEOUT, '0, held, error, acked);
+        expected = (fall_after_ack[0] > 0.0) ? {24'h0, TIMEOUT_RESET} : 32'h0000_003F;
+        if (held != expected)
+          mismatch($sformatf("write acknowledged %s, TIMEOUT then reads 0x%08h, expected 0x%08h", relation, held,
+                             expected));
+
+        // the read must find a value that the reset changes
+        if (held == {24'h0, TIMEOUT_RESET}) begin
+          reg_write(ADDR_TIMEOUT, 32'h0000_0055);
+          held = 32'h0000_0055;
+        end
+        state.phase = $sformatf("read, rst_n low %0.1f ns, falling %0.1f ns after csr_req", length, offset);
+        access_across_reset(0, '0, offset, length, data, relation, fall_after_ack[1]);
+        expected = (fall_after_ack[1] > 0.0) ? held : {24'h0, TIMEOUT_RESET};
+        if (data != expected)
+          mismatch($sformatf("read acknowledged %s returned 0x%08h, expected 0x%08h", relation, data, expected));
+
+        for (int kind = 0; kind < 2; kind++)
+          if (fall_after_ack[kind] < 0.0)
+            last_after[kind] = offset;
+          else if (first_before[kind] < 0.0)
+            first_before[kind] = offset;
+        if (fall_after_ack[0] > CSR_PERIOD && fall_after_ack[1] > CSR_PERIOD)
+          break;
+      end
+      for (int kind = 0; kind < 2; kind++) begin
+        string name;
+        name = (kind == 0) ? "write" : "read";
+        if (first_before[kind] < 0.0)
+          mismatch($sformatf("no %s of the sweep was acknowledged before the reset", name));
+        $display("rst_n low %0.1f ns in a %s: acknowledged after it up to a fall at %0.1f ns, before it from %0.1f ns",
+                 length, name, last_after[kind], first_before[kind]);
+      end
+    end
+    reset_ack_check = 0;
+
+    state.phase = "after the sweep";
+    reg_check(ADDR_TIMEOUT);
+    reg_check(ADDR_TICK_DIV);
+    check_status();
+    check_ras("after the sweep");
+  endtask
+
   task automatic test_flush();
     longint at;
     tlp_item posted[PORTS][3];
@@ -3320,6 +3481,7 @@ module privet_tlc_tb;
       "reset_core": test_reset_core();
       "reset_csr": test_reset_csr();
       "reset_read": test_reset_read();
+      "reset_access": test_reset_access();
       "flush": test_flush();
       "timeout": test_timeout();
       "overflow": test_overflow();
