@@ -689,4 +689,4 @@ Edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is sampled high. T
 
 Edge 1 of ``csr_clk`` is likewise the first at which ``csr_rst_n`` is sampled high. The register side leaves reset after edge 2, and the first request observed is one held at edge 3.
 
-A register request is acknowledged only while the core side is out of reset. A request that is pending when ``rst_n`` is asserted is held, and performed after the core side leaves reset. A read acknowledged just before a ``clk`` reset returns the value that was read, because the bridge's held read data has no reset. A ``csr_clk`` reset alone drops a pending request without an acknowledge. The core side completes its handshake, so a write that reached the core side before that reset is performed. With ``scan_mode`` = 1 the reset synchronizers are bypassed and the reset pins act directly.
+A register request is acknowledged only while the core side is out of reset. A request that is pending when ``rst_n`` is asserted is held, and performed after the core side leaves reset. This holds for reads and writes and for a reset of any length, except when ``rst_n`` falls within about 0.5 ns before the ``csr_clk`` edge that would raise ``csr_ack``, or at that edge (0.42 ns from ``rst_n`` to the setup time of the reply logic at SS, estimated on the placed top of trial-19). In that interval the register side samples the end of the access as the reset clears it, and the outcome is not defined. A read acknowledged just before a ``clk`` reset returns the value that was read, because the bridge's held read data has no reset. A ``csr_clk`` reset alone drops a pending request without an acknowledge. The core side completes its handshake, so a write that reached the core side before that reset is performed. With ``scan_mode`` = 1 the reset synchronizers are bypassed and the reset pins act directly.
