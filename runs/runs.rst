@@ -769,6 +769,36 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - none
      - 0
      - 86,849 after the ECO (79%, partitions included)
+   * - trial-19
+     - ``tlc_port``
+     - 5edfa19
+     - global route (hold repair without the kit's delay cells)
+     - not reached
+     - not reached
+     - not reached
+     - 11,461 in 1,265 gcells beside the south pins (GRT-0116)
+     - not routed
+     - not reached
+   * - trial-19
+     - ``tlc_port``
+     - a81d673 (south band at 35% in global placement)
+     - detailed route, signed off
+     - +41.0
+     - 0.00
+     - +0.2
+     - none
+     - 0
+     - 10,804.7 um2 of cells
+   * - trial-19
+     - ``privet_tlc``
+     - a81d673
+     - global route, stopped (GRT-0232)
+     - +113.9 after the tree
+     - 0.00
+     - +10.0 after the tree
+     - 25 in 20 gcells of the south strip
+     - not routed
+     - 86,941 after the tree (79%, partitions included)
 
 Records
 -------
@@ -808,3 +838,5 @@ Records
 ``trial-17.rst`` covers the release run, ``make -j3 signoff`` from a clean checkout of 1da966b with an empty build folder, started again in the same folder on two later commits (the sign-off target, and the ECO's split of nets that sizing left over the slew limit): the partition signed off and passed ``--release``, and the top passed every check but ``electrical``, with its stage margins met for the first time, and trial-17a, slew limits on the partition views' inputs, judged at global route.
 
 ``trial-18.rst`` covers release 1.0: one uninterrupted ``make -j3 signoff`` from a clean checkout of 505ce94 with an empty build folder, on which both levels signed off (``SIGNOFF PASS tlc_port: 28 passed``, ``SIGNOFF PASS privet_tlc: 29 passed``) with every project check passing, ``signoff run --release`` on each level and ``make handoff`` on that build, and where the top's stage margins have the least room.
+
+``trial-19.rst`` covers ``make -j3 signoff`` from a clean checkout of a81d673, with the two RTL mends after release 1.0 and hold repair without the kit's delay cells: the partition's global route overflowed beside its south pins until global placement kept that band at 35%, the partition then signed off (``SIGNOFF PASS tlc_port: 28 passed``) with every project check passing, and the top's global-route stage stopped with GRT-0232 in the south strip.

@@ -8,56 +8,67 @@ Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 ro
 
 The pictures are the partition of the 1.6:1 outline after detailed routing and fill, drawn by `make picture BLOCK=tlc_port PICTURE_STAGE=6_final PICTURE_LAYERS=OUTLINE:b8b8b8,M2:d8d8d8,M3:a8c4e8,M4:e8c890`, and the top after detailed routing and its ECO, drawn by `make picture BLOCK=privet_tlc PICTURE_STAGE=6_final`, the partition from trial-17, whose layout trial-18 repeated byte for byte, and the top from trial-18.
 
-Both levels are signed off. Release 1.0 is commit 505ce94, tagged `v1.0`. Its release run, trial-18, is one `make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of 505ce94 with an empty build folder, with no restart, and then `signoff run --release` on each level on that build:
+Release 1.0, commit 505ce94, is signed off at both levels. Its release run, trial-18, is one `make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of 505ce94 with an empty build folder, with no restart, and then `signoff run --release` on each level on that build:
 
     SIGNOFF PASS tlc_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS privet_tlc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS tlc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (--release)
     SIGNOFF PASS privet_tlc: 30 passed; not applicable: frozen, antenna, rebuilt, faults        (--release)
 
-The project's own checks passed at both levels on the same run, and each failed on its bad input. `make handoff` wrote both levels' views from that build (`doc/integration.rst`). The RTL is frozen at commit 64e3faa: later RTL changes need a reason from a report, a review or a failing test.
+The project's own checks passed at both levels on that run, and each failed on its bad input. `make handoff` wrote both levels' views from that build (`doc/integration.rst`).
+
+Main is not signed off. Since release 1.0 it mends two faults of the RTL and keeps the kit's exclusions in hold repair:
+
+* A completion-timeout record was written for a read that its last completion had ended, when the scan read the tag in the cycle after the completion's table read (8960fd4). The partition testbench's `scan_race` run catches it.
+* A register access pending when `rst_n` fell could be acknowledged from before the reset, so a write was undone and a read returned the old value (2097b78). The core reset now clears the bridge's acknowledge synchronizer at once. The top testbench's `reset_access` run catches it.
+* Hold repair no longer frees the kit's HB delay cells at either level (5edfa19). The partition's global placement keeps the 12 um beside its south pins at 35% density so that the hold buffers have room (a81d673).
+
+On trial-19, `make -j3 signoff` on a clean checkout of a81d673, the partition signs off (`SIGNOFF PASS tlc_port: 28 passed`) and its project checks pass. The top stopped in its global-route stage (GRT-0232) after hold repair put 10,141 BUFx2 into the south strip, so the top of main is neither routed nor signed off, and there are no hand-off views of main. The RTL is frozen at commit 64e3faa except for those two mends, each made for a failing test.
 
 ## Targets and results
 
-Every figure comes from trial-18, the release run above, unless its row names another run; `runs/trial-18.rst` is its record, `runs/runs.rst` has the run table and `runs/signoff.csv` holds the figures that its `--record` wrote. The partition's layout and figures in trial-18 are those of trial-17 byte for byte. Figures that rest on the SRAM views, which are typical only, are estimates.
+The partition's figures come from trial-19, the partition of main (`runs/trial-19.rst`). The top's layout figures come from trial-18 and describe release 1.0's top, which main's top has not replaced (`runs/trial-18.rst`). Each row names its run. `runs/runs.rst` has the run table, and `runs/signoff.csv` holds the partition's figures from trial-19's `--record` and the top's from trial-18's. Figures that rest on the SRAM views, which are typical only, are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | met: setup +25.4 ps and hold +4.8 ps at the worst of 56,112 timed endpoints, both modes, every corner (hold +6.9 ps at SS, +11.9 ps at TT) | trial-18 |
-| core clock, top | 1.0 GHz | met: setup +38.7 ps at SS, hold +5.0 ps at FF (+32.4 ps at SS, +16.9 ps at TT) at the worst of 28,145 timed endpoints, both modes, every corner | trial-18 |
-| partition placed worst setup slack (SS, scan, clock gates, 5% OCV, 30 ps uncertainty) | -50 ps or better | +106.5 ps placed, +71.5 ps after the tree, +60.4 ps at global route, +25.4 ps routed and signed off | trial-18 |
-| top placed worst setup slack | -50 ps or better | +111.0 ps placed, +111.8 ps after the tree, +61.0 ps at global route, -13.7 ps routed and extracted, +47.6 ps after the ECO's edits, +38.7 ps routed again and signed off | trial-18 |
+| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | met: setup +41.0 ps and hold +0.2 ps at the worst of 56,112 timed endpoints, both modes, every corner (hold +20.3 ps at SS, +9.4 ps at TT) | trial-19 |
+| core clock, top | 1.0 GHz | release 1.0 met it: setup +38.7 ps at SS, hold +5.0 ps at FF (+32.4 ps at SS, +16.9 ps at TT) at the worst of 28,145 timed endpoints, both modes, every corner. Main's top is not routed | trial-18; trial-19 |
+| partition placed worst setup slack (SS, scan, clock gates, 5% OCV, 30 ps uncertainty) | -50 ps or better | +110.0 ps placed, +74.8 ps after the tree, +61.4 ps at global route, +41.0 ps routed and signed off | trial-19 |
+| top placed worst setup slack | -50 ps or better | main: +108.7 ps placed, +113.9 ps after the tree (trial-19). Release 1.0: +111.0 ps placed, +111.8 ps after the tree, +61.0 ps at global route, -13.7 ps routed and extracted, +47.6 ps after the ECO's edits, +38.7 ps routed again and signed off (trial-18) | trial-19, trial-18 |
 | headers checked per cycle, each port | 2.0 | 2.000 (partition and top testbenches) | `signoff run`, `bench`, both levels |
 | completion verdict | at most 7 cycles after its beat | 5 cycles | partition testbench |
-| partition cells (`PW_WINDOW` = 16) | 25,000 planned (sign-off setting 50,000) | 57,974 at synthesis, of which 13,812 flops; 67,215 placed after routing, with taps, scan and repair | trial-18 |
-| top cells | 12,000 planned (sign-off setting 24,000) | 18,848 at synthesis (17,709 without buffers and ties); 33,105 placed after the ECO, of which 4,973 flops | trial-18 |
-| partition starting utilization | 54% | 53.5% at the floorplan (85.968 x 229.23 um) | trial-18, `make check-floorplan` |
-| outline | 1.58:1 to 1.62:1, die at most 115,000 um2, partition at most 19,900 um2 | die 423.52 x 262.83 um, 1.611:1, 111,315 um2; partition 19,706 um2; the first outline (1.699:1) missed the ratio | trial-18, `make check-floorplan` |
-| partition routing, DRC, LVS | no violation; ASAP7: no class of error beyond a stock block's | 0 router violations; `routing`, `drc` (42 of the die's 207 windows) and `lvs` (no LVS deck in the kit: metal and vias traced to the cell pins) pass | trial-18 |
-| top routing, DRC, LVS | as above | 0 router violations after the ECO's detailed route; `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass; worst signal slew 309.3 ps at SS against 320, clock-pin slew 55.9 ps at TT against 60 | trial-18 |
-| static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | partition 0.48% on VDD and 0.55% on VSS; top 1.04% on VDD (6.54 mV) and on VSS (6.53 mV) with the partitions' currents; estimates, typical-only SRAM views | trial-18 |
-| power | reported | partition 45.05 mW at SS on the workload; whole block 193.8 mW with the four partitions; estimates | trial-18 |
-| mutants caught, partition | 85% of 30, 70% of 20 control | 100% and 95% | trial-18 |
-| mutants caught, top | 85% of 30, 70% of 20 control | 100% and 80% | trial-18 |
-| line and branch coverage | 90% each | partition 99.5% and 98.5%, top 99.6% and 99.2% | trial-18; CI fails under 90% |
-| SLVT share | at most 32% of cells | partition 0.6% of 67,215 cells, top 0.6% of 33,105 cells | `make check-vt`, trial-18 |
-| RC correlation, routed partition | total within 5%, M2 to M6 within 10% | total +0.8%, worst layer M2 at +6.0% | `make rc-correlation`, trial-18 |
-| stage setup margins | each stage's margin covers what its worst 1% lose by sign-off | partition met: placement 110 ps against up to 94.8 ps, tree 75 against 61.8, global route 60 against 40.3, route 10 against 0. Top met: placement 100 against 45.3, tree 110 against 108.5, global route 65 against 52.1, ECO 10 against 0 | `make stage-margins`, trial-18 |
-| flat timing across the hierarchy | both levels' netlists and parasitics in one timer, SS and FF | met: setup +18.6 ps inside the top and +70.3 ps across a partition's edge; hold +4.8 ps inside the top and +8.1 ps across a partition's edge at FF | `make flat-timing`, trial-18 |
-| four-state simulation | no unknown control output after reset | both levels pass | `make four-state`, trial-18 |
-| scan shift simulation | every chain shifts | partition 8 of 8 chains; top 9 of 9 chains through the partitions (7,515 to 7,520 stages, and 70), both routed | `scripts/scan_shift_sim`, trial-18 |
+| partition cells (`PW_WINDOW` = 16) | 25,000 planned (sign-off setting 50,000) | 57,951 at synthesis, of which 13,812 flops; 70,654 placed after routing, with taps, scan, repair and 6,405 hold buffers | trial-19 |
+| top cells | 12,000 planned (sign-off setting 24,000) | main: 18,858 at synthesis (trial-19). Release 1.0: 18,848 at synthesis (17,709 without buffers and ties); 33,105 placed after the ECO, of which 4,973 flops (trial-18) | trial-19, trial-18 |
+| partition starting utilization | 54% | 53.5% at the floorplan (85.968 x 229.23 um) | trial-19, `make check-floorplan` |
+| outline | 1.58:1 to 1.62:1, die at most 115,000 um2, partition at most 19,900 um2 | die 423.52 x 262.83 um, 1.611:1, 111,315 um2; partition 19,706 um2; the first outline (1.699:1) missed the ratio | trial-18, `make check-floorplan`; main's floorplan is the same |
+| partition routing, DRC, LVS | no violation; ASAP7: no class of error beyond a stock block's | 0 router violations; `routing`, `drc` (42 of the die's 207 windows) and `lvs` (no LVS deck in the kit: metal and vias traced to the cell pins) pass | trial-19 |
+| top routing, DRC, LVS | as above | release 1.0: 0 router violations after the ECO's detailed route; `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass; worst signal slew 309.3 ps at SS against 320, clock-pin slew 55.9 ps at TT against 60. Main: global route stopped with GRT-0232 (25 overflow in 20 gcells of the south strip under port 2) | trial-18, trial-19 |
+| static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | partition 0.55% (trial-19); release 1.0's top 1.04% on VDD (6.54 mV) and on VSS (6.53 mV) with its partitions' currents (trial-18); estimates, typical-only SRAM views | trial-19, trial-18 |
+| power | reported | partition 46.37 mW at SS on the workload (trial-19); release 1.0's whole block 193.8 mW with its four partitions at 45.05 mW (trial-18); estimates | trial-19, trial-18 |
+| mutants caught, partition | 85% of 30, 70% of 20 control | 100% and 95% | trial-19 |
+| mutants caught, top | 85% of 30, 70% of 20 control | 100% and 85% | `signoff run --only lock,design,bench,mutants,coverage` on 73908cc |
+| line and branch coverage | 90% each | partition 99.5% and 98.5% (trial-19), top 99.6% and 99.2% (73908cc, as for the mutants) | CI fails under 90% |
+| SLVT share | at most 32% of cells | partition 1.2% of 70,654 cells (trial-19), release 1.0's top 0.6% of 33,105 cells (trial-18) | `make check-vt` |
+| RC correlation, routed partition | total within 5%, M2 to M6 within 10% | total +0.6%, worst layer M6 at -6.5% | `make rc-correlation`, trial-19 |
+| stage setup margins | each stage's margin covers what its worst 1% lose by sign-off | partition met: placement 110 ps against up to 108.4 ps, tree 75 against 47.9, global route 60 against 40.8, route 10 against 0 (trial-19). Release 1.0's top met: placement 100 against 45.3, tree 110 against 108.5, global route 65 against 52.1, ECO 10 against 0 (trial-18) | `make stage-margins` |
+| flat timing across the hierarchy | both levels' netlists and parasitics in one timer, SS and FF | release 1.0 met it: setup +18.6 ps inside the top and +70.3 ps across a partition's edge; hold +4.8 ps inside the top and +8.1 ps across a partition's edge at FF. Not run on main, whose top is not routed | `make flat-timing`, trial-18 |
+| four-state simulation | no unknown control output after reset | both levels pass | `make four-state`, trial-19 |
+| scan shift simulation | every chain shifts | partition 8 of 8 chains, routed (trial-19); release 1.0's top 9 of 9 chains through the partitions (7,515 to 7,520 stages, and 70), routed (trial-18) | `scripts/scan_shift_sim` |
 
 ## Closed and open
 
-Closed: the specification, interface document and review table (R1 to R15, S1 to S6, F1 to F4); the protocol models; the full RTL of both levels, frozen at 64e3faa; both testbenches with their mutant and coverage bars; `PW_WINDOW` = 16; the 1.6:1 outline and its floorplan checks; scan chains stitched by clock gate; the top's clock spine and balance to the partitions' own clock arrival; the top grid; both levels signed off on one uninterrupted `make signoff` from a clean checkout and an empty build folder, and by `signoff run --release` on that build (trial-18); the stage margins at both levels; flat timing, Vt mix, scan shift, four-state and floorplan checks at both levels on the same run; the hand-off views of both levels; release 1.0.
+Closed: the specification, interface document and review table (R1 to R15, S1 to S6, F1 to F4); the protocol models; the full RTL of both levels, frozen at 64e3faa except for the two mends above; both testbenches with their mutant and coverage bars; `PW_WINDOW` = 16; the 1.6:1 outline and its floorplan checks; scan chains stitched by clock gate; the top's clock spine and balance to the partitions' own clock arrival; the top grid; release 1.0, with both levels signed off on one uninterrupted `make signoff` from a clean checkout and an empty build folder, by `signoff run --release` on that build, and its hand-off views (trial-18); main's partition, signed off with its project checks passing, and hold repaired without the kit's delay cells (trial-19).
 
-Open, listed here (`runs/trial-18.rst` and `runs/trial-17.rst` have the causes); `signoff/pending` is empty, since sign-off passes every item:
+Open, listed here and in `signoff/pending` (`runs/trial-19.rst`, `runs/trial-18.rst` and `runs/trial-17.rst` have the causes):
 
-* The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reach up to 704.7 ps of slew at SS at the partitions' pins (trial-17, before the ECO; not measured on trial-18). The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges them; flat timing covers the paths. Trial-17a gave the views' inputs the cells' 320 ps limit and met it at placement and global route (+84.4 ps at global route); it is not routed and not in the repository.
-* Little room is left in three figures of the top: the tree stage lost 108.5 ps against its 110 ps margin, the clock-pin slew is 55.9 ps at TT against 60, and the worst signal slew is 309.3 ps at SS against 320 (trial-18).
-* Three control mutants of the top survive: `rst | flush` stuck at 0 in port 0's timeout scan, an inverted reset in a receive copy gate's enable, and `u_bridge.busy` inverted. None changes behaviour that the specification fixes at the ports (`runs/bench-time.rst`). The fourth, a stuck tag compare on port 1's expiry path, is caught since 921ecfc by a case added to the timeout run after release 1.0. The bench, mutant and coverage run of that commit gives 17 of 20, against 16 of 20 in trial-18, where the bar is 70%.
-* One control mutant of the partition survives (`u_timeout_scan.scan_tag` reset to another tag). The specification does not fix which tag the timeout scan reads in a cycle, so no test from it can catch this one.
-* The top's bench runs took 16.2 s together in trial-18 (the `rtl_simulation_s` figure) and 50 to 59 s on an earlier machine, against the 40 s that the sign-off command asks for. About 85% of their cycles are register accesses of 60 `clk` cycles each (`runs/bench-time.rst`).
+* Main's top is not routed. Without the kit's delay cells, hold repair at the top's tree inserted 12,820 BUFx2, 10,141 of them in the 6 um south strip on the paths from the receive and request pins to the partitions, and its global route stopped with GRT-0232 (25 overflow in 20 gcells under the east end of port 2). Nothing of main's top is signed off, flat timing and the top's project checks did not run, and there are no hand-off views of main. Two trials from that run's top, the strip's placement density at 20% and a tree-stage hold margin of 4 ps, are judged at global route in `runs/trial-19.rst` where they finished.
+* Main's partition meets hold by +0.2 ps at FF (trial-19), so flat timing, which can read a block's hold a few ps worse than the block alone, may miss at its edges once the top is routed.
+* The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reach up to 704.7 ps of slew at SS at the partitions' pins (trial-17, before the ECO). The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges them; flat timing covers the paths. Trial-17a gave the views' inputs the cells' 320 ps limit and met it at placement and global route (+84.4 ps at global route); it is not routed and not in the repository.
+* Little room was left in three figures of release 1.0's top: the tree stage lost 108.5 ps against its 110 ps margin, the clock-pin slew is 55.9 ps at TT against 60, and the worst signal slew is 309.3 ps at SS against 320 (trial-18).
+* Three control mutants of the top survive: `rst | flush` stuck at 0 in port 0's timeout scan, an inverted reset in a receive copy gate's enable, and `u_bridge.busy` inverted. None changes behaviour that the specification fixes at the ports (`runs/bench-time.rst`). The bench, mutant and coverage run of 73908cc, with the `reset_access` run, gives 17 of 20 against the 70% bar.
+* One control mutant of the partition survives (`u_timeout_scan.scan_tag` reset to another tag). The specification does not fix which tag the timeout scan reads in a cycle, so no test from it can catch this one. The `scan_race` run learns the scan's order from timeout records, so it does not catch it either.
+* The top's bench runs took 16.2 s together in trial-18 (the `rtl_simulation_s` figure). With the `reset_access` run (47,407 cycles, 543 register accesses) they took 26.5 to 32.3 s on a loaded machine, against the 40 s that the sign-off command asks for. About 85% of their cycles are register accesses of 60 `clk` cycles each (`runs/bench-time.rst`).
+* A core reset whose `rst_n` falls within about 0.5 ns before the `csr_clk` edge that would acknowledge a register access leaves the outcome of that access undefined (interface document, Resets at the top). The figure is an estimate on trial-19's placed top.
 * The partition's ECO is not in its sign-off path, which signs off without it; the top's ECO routes every signal net again, because routing only the edited cells' nets stopped three times with DRT-1231 on one log flop's scan input.
 * The top's unit regions: the placer's regions counted every fixed cell of the die against the region and diverged (GPL-0304), so the top keeps its units apart with the south strip's partial blockage, two groups of placed registers, and flops lifted out of the south strip and the channels after placement. The registers and counters are placed in the north channel beside the event registers that feed them, not in the east column.
 * No mirrored copy of the block has been built or judged.
