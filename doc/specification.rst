@@ -378,7 +378,10 @@ Per-block files. ``flow/blocks/BLOCK/`` holds ``setup.tcl`` (outline, grid, laye
      - 100, 110, 65, 10
    * - hold margin (ps): tree, global route
      - 10, 10
-     - 10, 16
+     - 4, 16
+   * - partial density during global placement
+     - 35% in the 12 um beside the south pins
+     - 30% in the south strip
    * - slew repair on the global routes
      - once
      - until a round adds no cell, at most three rounds

@@ -77,7 +77,29 @@ The top
 
 Of the 12,820 hold buffers 10,141 stand in the 6 um south strip, on the paths from the receive and request pins to the partitions. The first global route of the stage overflowed by 25 in 20 gcells, all horizontal and all in the strip under the east end of port 2 (x = 267 to 272 um, y = 2 to 5 um), among ``req2_hdr`` pins and one register net (``u_regs.address[8]``) that runs along the strip. The incremental route after the repairs stopped with GRT-0232. The top's remaining stages, its sign-off run and the checks that need a routed top (flat timing, stage margins, Vt mix, scan shift and floorplan at the top) did not run.
 
-Two trials started from this run's top to find the fix judge it at global route: the strip's placement density at 20% instead of 30% (from the floorplan), and a tree-stage hold margin of 4 ps instead of 10 (from placement). Their results are not in this record.
+Two trials from this run's top, each judged at global route, tested the cause. Trial-19a kept the south strip at 20% instead of 30% during global placement, from the floorplan on. Trial-19b lowered the top's hold margin at the tree from 10 to 4 ps, from this run's placement, and left global route's at 16 ps, so that the global-route repair places the rest of the hold buffers on the routes' parasitics. Both global routes finished without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - hold buffers, tree and global route
+     - setup, hold at global route
+     - area at global route
+   * - 19 (strip 30%, tree margin 10 ps)
+     - 12,820 and 173
+     - stopped with GRT-0232
+     - not reached
+   * - 19a (strip 20%)
+     - 13,207 and 4,166
+     - +51.2 ps, +14.4 ps
+     - 87,319 um2
+   * - 19b (tree margin 4 ps)
+     - 9,994 and 533
+     - +75.6 ps, +13.3 ps
+     - 87,246 um2
+
+Trial-19b's setting is kept (the top's ``hold_margin_cts``), because it inserts 7,800 fewer buffers than trial-19a and leaves 24 ps more setup slack. Neither trial was routed.
 
 Not checked
 -----------

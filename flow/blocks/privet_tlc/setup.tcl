@@ -140,14 +140,14 @@ set hold_margin 6
 # flow/stages/eco.tcl.
 set eco_cell_edits 1
 set eco_reroute signal
-# Hold is repaired at the clock tree with a 10 ps margin and again at
-# global route with 6 ps. A 40 ps margin at the tree, to cover the 37 ps
+# Hold is repaired at the clock tree with a 4 ps margin and again at
+# global route with 16 ps. A 40 ps margin at the tree, to cover the 37 ps
 # that the partitions' inputs lose on the global routes' parasitics, took
-# 7,547 buffers and cost 185 ps of setup. On the routed partition's views
-# the global-route repair mends 553 endpoints with 648 buffers in minutes,
-# where on the first outline's views 2,471 endpoints had stalled it, and the
-# routed layout has no working ECO to repair hold in.
-set hold_margin_cts 10
+# 7,547 buffers and cost 185 ps of setup. With BUFx2 alone, a 10 ps margin
+# at the tree put 12,820 buffers into the top, 10,141 in the south strip,
+# and the global route overflowed there (trial-19). With 4 ps the tree takes
+# 9,994 and global route 533 more, with no overflow.
+set hold_margin_cts 4
 # The routed top lost 10.5 ps of hold against its global route at FF
 # (+4.8 to -5.7 ps through the views, trial-11), so the global route's
 # repair keeps 16 ps.

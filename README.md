@@ -61,7 +61,7 @@ Closed: the specification, interface document and review table (R1 to R15, S1 to
 
 Open, listed here and in `signoff/pending` (`runs/trial-19.rst`, `runs/trial-18.rst` and `runs/trial-17.rst` have the causes):
 
-* Main's top is not routed. Without the kit's delay cells, hold repair at the top's tree inserted 12,820 BUFx2, 10,141 of them in the 6 um south strip on the paths from the receive and request pins to the partitions, and its global route stopped with GRT-0232 (25 overflow in 20 gcells under the east end of port 2). Nothing of main's top is signed off, flat timing and the top's project checks did not run, and there are no hand-off views of main. Two trials from that run's top, the strip's placement density at 20% and a tree-stage hold margin of 4 ps, are judged at global route in `runs/trial-19.rst` where they finished.
+* Main's top is not routed. Without the kit's delay cells, hold repair at the top's tree inserted 12,820 BUFx2, 10,141 of them in the 6 um south strip on the paths from the receive and request pins to the partitions, and its global route stopped with GRT-0232 (25 overflow in 20 gcells under the east end of port 2). Nothing of main's top is signed off, flat timing and the top's project checks did not run, and there are no hand-off views of main. Two trials from that run's top were judged at global route, and both routed it without overflow (`runs/trial-19.rst`). The top now keeps the one with fewer buffers, a hold margin of 4 ps at the tree and 16 ps at global route (9,994 and 533 buffers; setup +75.6 ps and hold +13.3 ps at global route). It is not yet routed.
 * Main's partition meets hold by +0.2 ps at FF (trial-19), so flat timing, which can read a block's hold a few ps worse than the block alone, may miss at its edges once the top is routed.
 * The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reach up to 704.7 ps of slew at SS at the partitions' pins (trial-17, before the ECO). The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges them; flat timing covers the paths. Trial-17a gave the views' inputs the cells' 320 ps limit and met it at placement and global route (+84.4 ps at global route); it is not routed and not in the repository.
 * Little room was left in three figures of release 1.0's top: the tree stage lost 108.5 ps against its 110 ps margin, the clock-pin slew is 55.9 ps at TT against 60, and the worst signal slew is 309.3 ps at SS against 320 (trial-18).
