@@ -99,7 +99,7 @@ Two trials from this run's top, each judged at global route, tested the cause. T
      - +75.6 ps, +13.3 ps
      - 87,246 um2
 
-Trial-19b's setting is kept (the top's ``hold_margin_cts``), because it inserts 7,800 fewer buffers than trial-19a and leaves 24 ps more setup slack. Neither trial was routed.
+Trial-19b's setting is kept (the top's ``hold_margin_cts``), because it inserts 7,800 fewer buffers than trial-19a and leaves 24 ps more setup slack. Trial-19b's detailed route was started and stopped unfinished at the end of the session, after its optimization iterations had reached 10,901, 1,623, 1,228 and 84 violations. So neither trial has a routed top.
 
 Not checked
 -----------
