@@ -19,15 +19,16 @@ SDC_privet_tlc ?= constraints/privet_tlc.func.sdc
 # placed partition's clock pin carries the load of every flop inside, and the
 # top's tree then chained some 300 delay buffers to match it.
 ABSTRACT_FROM ?= 3_cts
-# The final stage takes the partition from its detailed route and the top
-# from its ECO stage (flow/stages/eco.tcl), which both levels share: it
-# extracts the routed layout in a session of its own, swaps cells on failing
-# setup paths for their SLVT twins, sizes up the drivers of slew misses and
-# adds hold delay cells, and routes again only the nets on edited cells. The
-# partition signs off without it; make eco BLOCK=tlc_port, then
-# FINAL_FROM=5_eco, runs it there. FINAL_FROM on the command line overrides
-# both levels.
-FINAL_FROM_tlc_port := 5_route
+# The final stage takes both levels from their ECO stage (flow/stages/eco.tcl),
+# which they share: it extracts the routed layout in a session of its own,
+# swaps cells on failing setup paths for their SLVT twins, sizes up the
+# drivers of slew misses, splits long wires over the slew limit, adds hold
+# buffers, and routes again the nets of the edited cells and their
+# neighbours (the top: every signal net). The partition's detailed route
+# alone missed hold at FF by 1.0 ps at one endpoint in trial-20, with the
+# same inputs that met it by +0.2 ps in trial-19. FINAL_FROM=5_route on the
+# command line takes the detailed route instead, at both levels.
+FINAL_FROM_tlc_port := 5_eco
 FINAL_FROM_privet_tlc := 5_eco
 ifdef FINAL_FROM
 FINAL_FROM_tlc_port := $(FINAL_FROM)
