@@ -3,7 +3,7 @@ Privet-TLC integration notes
 
 Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 root ports. It is delivered as one hard block, ``privet_tlc``, of 423.52 x 262.83 um (1.61:1, long side south, 111,315 um2) on the ASAP7 kit. The partition ``tlc_port`` is placed four times along the south edge as ``u_port0`` to ``u_port3``, west to east. The header log stands in an east column below the monitor's keep-out, and the register bridge in a strip along the west edge. The core clock runs at 1.0 GHz at SS (0.63 V, 100 C) and the register clock at 100 MHz. The server processor has eight x16 root ports and places the block twice.
 
-Release 1.0, commit 505ce94 (tag ``v1.0``), is signed off at both levels, and the views below are its views. Later commits mend two faults that release 1.0 carries: a completion-timeout record for a read that its last completion ended in the same cycle as the timeout scan's decision, and a register access acknowledged from before a core reset that fell while it was pending. They also keep the kit's delay cells out of hold repair. Their partition signs off (trial-19, ``runs/trial-19.rst``), but their top is not yet routed, so no views of them exist. Its release run, trial-18 (``runs/trial-18.rst``), is one ``make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"`` on a clean checkout of 505ce94 with an empty build folder, followed on the same build by ``signoff run --release`` on each level and by ``make handoff``. Both levels passed both runs. Each figure below names its run, and figures from trial-7 and earlier belong to the first outline of 433.296 x 255.0 um. Behaviour at the ports and registers is given in the interface document (Privet-TLC interfaces).
+Release 1.0, commit 505ce94 (tag ``v1.0``), is signed off at both levels, and the views below are its views. Later commits mend two faults that release 1.0 carries: a completion-timeout record for a read that its last completion ended in the same cycle as the timeout scan's decision, and a register access acknowledged from before a core reset that fell while it was pending. They also keep the kit's delay cells out of hold repair. Their partition signs off (trial-20, ``runs/trial-20.rst``), but their top is not yet signed off, so no views of them exist. Its release run, trial-18 (``runs/trial-18.rst``), is one ``make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"`` on a clean checkout of 505ce94 with an empty build folder, followed on the same build by ``signoff run --release`` on each level and by ``make handoff``. Both levels passed both runs. Each figure below names its run, and figures from trial-7 and earlier belong to the first outline of 433.296 x 255.0 um. Behaviour at the ports and registers is given in the interface document (Privet-TLC interfaces).
 
 Views
 -----

@@ -345,7 +345,7 @@ Stages. Each stage is one script in ``flow/stages`` that reads the database of t
      - detailed route, antenna check (the kit has no antenna rules)
    * - ``5_eco``
      - ``eco.tcl``
-     - extracts the routed layout in a session of its own, which writes only the SPEF; then, on that SPEF, swaps the cells of failing setup paths for their SLVT twins with the same footprint (a swap that worsens hold is taken back), sizes up the driver of each pin within 10 ps of the slew limit at SS, gives each load that lies more than 100 um from its driver along the way the router can take (through the north channel or the south strip between two partitions' sides), and whose slew is still over 75% of the limit, a buffer halfway along that way (``eco_split_um``, ``eco_split_margin_ps``), since routing every signal net again moved such a slew by up to 144 ps in trial-17, adds hold buffers, legalizes only the new and resized cells, each with two free sites either side, with every other cell locked, and routes again the nets on them and the signal nets of the cells beside them (``eco_reroute edited``, the default) or every signal net on its global route, the clock nets keeping their wires (``eco_reroute signal``). A block's setup can turn the cell edits off (``eco_cell_edits 0``). The top routes every signal net again: routing the edited cells' nets alone stopped three times on one log flop's scan input with no access point (DRT-1231, trial-14b and trial-15). The top's final stage takes it; the partition's takes its detailed route unless ``FINAL_FROM=5_eco`` is given
+     - extracts the routed layout in a session of its own, which writes only the SPEF; then, on that SPEF, swaps the cells of failing setup paths for their SLVT twins with the same footprint (a swap that worsens hold is taken back), sizes up the driver of each pin within 10 ps of the slew limit at SS, gives each load that lies more than 100 um from its driver along the way the router can take (through the north channel or the south strip between two partitions' sides), and whose slew is still over 75% of the limit, a buffer halfway along that way (``eco_split_um``, ``eco_split_margin_ps``), since routing every signal net again moved such a slew by up to 144 ps in trial-17, adds hold buffers, legalizes only the new and resized cells, each with two free sites either side, with every other cell locked, and routes again the nets on them and the signal nets of the cells beside them (``eco_reroute edited``, the default) or every signal net on its global route, the clock nets keeping their wires (``eco_reroute signal``). A block's setup can turn the cell edits off (``eco_cell_edits 0``). The top routes every signal net again: routing the edited cells' nets alone stopped three times on one log flop's scan input with no access point (DRT-1231, trial-14b and trial-15). The final stage takes it at both levels; ``FINAL_FROM=5_route`` takes the detailed route instead
    * - ``6_final``
      - ``final.tcl``
      - fillers and decaps, supply connections, DEF, netlist without taps and fillers, SDC, SPEF, GDS by KLayout

@@ -799,6 +799,36 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - 25 in 20 gcells of the south strip
      - not routed
      - 86,941 after the tree (79%, partitions included)
+   * - trial-20
+     - ``tlc_port``
+     - 1c8f980
+     - detailed route, hold missed
+     - +44.6
+     - 0.00
+     - -1.0
+     - none
+     - 0
+     - 12,009 um2 in the final stage's report (cells and macros)
+   * - trial-20
+     - ``tlc_port``
+     - a6a8476 (final stage from the ECO)
+     - ECO (587 hold buffers, 2 nets split), signed off
+     - +46.2
+     - 0.00
+     - +7.9
+     - none
+     - 0
+     - 10,846.0 um2 of cells
+   * - trial-20
+     - ``privet_tlc``
+     - a6a8476
+     - global route, not finished in the session
+     - +67.9 after setup repair
+     - 0.00
+     - -1.1 after hold repair
+     - not reached
+     - not routed
+     - not reported
 
 Records
 -------
@@ -840,3 +870,5 @@ Records
 ``trial-18.rst`` covers release 1.0: one uninterrupted ``make -j3 signoff`` from a clean checkout of 505ce94 with an empty build folder, on which both levels signed off (``SIGNOFF PASS tlc_port: 28 passed``, ``SIGNOFF PASS privet_tlc: 29 passed``) with every project check passing, ``signoff run --release`` on each level and ``make handoff`` on that build, and where the top's stage margins have the least room.
 
 ``trial-19.rst`` covers ``make -j3 signoff`` from a clean checkout of a81d673, with the two RTL mends after release 1.0 and hold repair without the kit's delay cells: the partition's global route overflowed beside its south pins until global placement kept that band at 35%, the partition then signed off (``SIGNOFF PASS tlc_port: 28 passed``) with every project check passing, and the top's global-route stage stopped with GRT-0232 in the south strip.
+
+``trial-20.rst`` covers ``make -j3 signoff`` from a clean checkout of 1c8f980, started again in the same build folder on a6a8476: the partition's detailed route missed hold by 1.0 ps at FF where trial-19's had met it, its final stage now takes the ECO stage, and it signed off (``SIGNOFF PASS tlc_port: 28 passed``) with every project check passing; the top's global-route stage, with 10,798 hold buffers from the tree, had not finished when the session ended.

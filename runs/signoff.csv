@@ -18,15 +18,15 @@ privet_tlc,synth_cells,18848
 privet_tlc,timed_endpoints,28145
 privet_tlc,wire_length_um,344783
 tlc_port,bench_port_headers_per_cycle,2
-tlc_port,cell_area_um2,10804.7
+tlc_port,cell_area_um2,10846
 tlc_port,core_area_um2,19589
 tlc_port,die_area_um2,19706.4
 tlc_port,excepted_endpoints,0
 tlc_port,exceptions,2
-tlc_port,hold_slack_ns,0.00022
+tlc_port,hold_slack_ns,0.007898
 tlc_port,period_ns,1
-tlc_port,power_mw,46.3709
-tlc_port,setup_slack_ns,0.041011
+tlc_port,power_mw,46.4834
+tlc_port,setup_slack_ns,0.046237
 tlc_port,synth_cells,57951
 tlc_port,timed_endpoints,56112
-tlc_port,wire_length_um,561551
+tlc_port,wire_length_um,562142

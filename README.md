@@ -23,53 +23,53 @@ Main is not signed off. Since release 1.0 it mends two faults of the RTL and kee
 * A register access pending when `rst_n` fell could be acknowledged from before the reset, so a write was undone and a read returned the old value (2097b78). The core reset now clears the bridge's acknowledge synchronizer at once. The top testbench's `reset_access` run catches it.
 * Hold repair no longer frees the kit's HB delay cells at either level (5edfa19). The partition's global placement keeps the 12 um beside its south pins at 35% density so that the hold buffers have room (a81d673).
 
-On trial-19, `make -j3 signoff` on a clean checkout of a81d673, the partition signs off (`SIGNOFF PASS tlc_port: 28 passed`) and its project checks pass. The top stopped in its global-route stage (GRT-0232) after hold repair put 10,141 BUFx2 into the south strip, so the top of main is neither routed nor signed off, and there are no hand-off views of main. The RTL is frozen at commit 64e3faa except for those two mends, each made for a failing test.
+On trial-20, `make -j3 signoff` on a clean checkout of 1c8f980, started again in the same build folder on a6a8476, the partition signs off (`SIGNOFF PASS tlc_port: 28 passed`) and its project checks pass. Its final stage now takes the ECO stage, which repaired a hold miss of 1.0 ps at FF that the detailed route had left. Its top's global-route stage was still running its incremental route, over 80 minutes in, when the session's time ran out. The top of main is not signed off, and there are no hand-off views of main. The RTL is frozen at commit 64e3faa except for those two mends, each made for a failing test.
 
 ## Targets and results
 
-The partition's figures come from trial-19, the partition of main (`runs/trial-19.rst`). The top's layout figures come from trial-18 and describe release 1.0's top, which main's top has not replaced (`runs/trial-18.rst`). Each row names its run. `runs/runs.rst` has the run table, and `runs/signoff.csv` holds the partition's figures from trial-19's `--record` and the top's from trial-18's. Figures that rest on the SRAM views, which are typical only, are estimates.
+The partition's figures come from trial-20, the partition of main (`runs/trial-20.rst`). The top's layout figures come from trial-18 and describe release 1.0's top, which main's top has not replaced (`runs/trial-18.rst`). Each row names its run. `runs/runs.rst` has the run table, and `runs/signoff.csv` holds the partition's figures from trial-20's `--record` and the top's from trial-18's. Figures that rest on the SRAM views, which are typical only, are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | met: setup +41.0 ps and hold +0.2 ps at the worst of 56,112 timed endpoints, both modes, every corner (hold +20.3 ps at SS, +9.4 ps at TT) | trial-19 |
-| core clock, top | 1.0 GHz | release 1.0 met it: setup +38.7 ps at SS, hold +5.0 ps at FF (+32.4 ps at SS, +16.9 ps at TT) at the worst of 28,145 timed endpoints, both modes, every corner. Main's top is not routed | trial-18; trial-19 |
-| partition placed worst setup slack (SS, scan, clock gates, 5% OCV, 30 ps uncertainty) | -50 ps or better | +110.0 ps placed, +74.8 ps after the tree, +61.4 ps at global route, +41.0 ps routed and signed off | trial-19 |
-| top placed worst setup slack | -50 ps or better | main: +108.7 ps placed, +113.9 ps after the tree (trial-19). Release 1.0: +111.0 ps placed, +111.8 ps after the tree, +61.0 ps at global route, -13.7 ps routed and extracted, +47.6 ps after the ECO's edits, +38.7 ps routed again and signed off (trial-18) | trial-19, trial-18 |
+| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | met: setup +46.2 ps and hold +7.9 ps at the worst of 56,112 timed endpoints, both modes, every corner (hold +20.5 ps at SS, +16.1 ps at TT) | trial-20 |
+| core clock, top | 1.0 GHz | release 1.0 met it: setup +38.7 ps at SS, hold +5.0 ps at FF (+32.4 ps at SS, +16.9 ps at TT) at the worst of 28,145 timed endpoints, both modes, every corner. Main's top is not signed off | trial-18; trial-20 |
+| partition placed worst setup slack (SS, scan, clock gates, 5% OCV, 30 ps uncertainty) | -50 ps or better | +110.0 ps placed, +74.8 ps after the tree, +60.8 ps at global route, +46.2 ps after the ECO, routed and signed off | trial-20 |
+| top placed worst setup slack | -50 ps or better | main: +107.1 ps placed, +113.9 ps after the tree, +67.9 ps after global route's setup repair (trial-20). Release 1.0: +111.0 ps placed, +111.8 ps after the tree, +61.0 ps at global route, -13.7 ps routed and extracted, +47.6 ps after the ECO's edits, +38.7 ps routed again and signed off (trial-18) | trial-20, trial-18 |
 | headers checked per cycle, each port | 2.0 | 2.000 (partition and top testbenches) | `signoff run`, `bench`, both levels |
 | completion verdict | at most 7 cycles after its beat | 5 cycles | partition testbench |
-| partition cells (`PW_WINDOW` = 16) | 25,000 planned (sign-off setting 50,000) | 57,951 at synthesis, of which 13,812 flops; 70,654 placed after routing, with taps, scan, repair and 6,405 hold buffers | trial-19 |
-| top cells | 12,000 planned (sign-off setting 24,000) | main: 18,858 at synthesis (trial-19). Release 1.0: 18,848 at synthesis (17,709 without buffers and ties); 33,105 placed after the ECO, of which 4,973 flops (trial-18) | trial-19, trial-18 |
-| partition starting utilization | 54% | 53.5% at the floorplan (85.968 x 229.23 um) | trial-19, `make check-floorplan` |
+| partition cells (`PW_WINDOW` = 16) | 25,000 planned (sign-off setting 50,000) | 57,951 at synthesis, of which 13,812 flops; 71,222 placed after routing and the ECO, with taps, scan, repair and 6,975 hold buffers | trial-20 |
+| top cells | 12,000 planned (sign-off setting 24,000) | main: 18,858 at synthesis (trial-20). Release 1.0: 18,848 at synthesis (17,709 without buffers and ties); 33,105 placed after the ECO, of which 4,973 flops (trial-18) | trial-20, trial-18 |
+| partition starting utilization | 54% | 53.5% at the floorplan (85.968 x 229.23 um) | trial-20, `make check-floorplan` |
 | outline | 1.58:1 to 1.62:1, die at most 115,000 um2, partition at most 19,900 um2 | die 423.52 x 262.83 um, 1.611:1, 111,315 um2; partition 19,706 um2; the first outline (1.699:1) missed the ratio | trial-18, `make check-floorplan`; main's floorplan is the same |
-| partition routing, DRC, LVS | no violation; ASAP7: no class of error beyond a stock block's | 0 router violations; `routing`, `drc` (42 of the die's 207 windows) and `lvs` (no LVS deck in the kit: metal and vias traced to the cell pins) pass | trial-19 |
-| top routing, DRC, LVS | as above | release 1.0: 0 router violations after the ECO's detailed route; `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass; worst signal slew 309.3 ps at SS against 320, clock-pin slew 55.9 ps at TT against 60. Main: global route stopped with GRT-0232 (25 overflow in 20 gcells of the south strip under port 2) | trial-18, trial-19 |
-| static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | partition 0.55% (trial-19); release 1.0's top 1.04% on VDD (6.54 mV) and on VSS (6.53 mV) with its partitions' currents (trial-18); estimates, typical-only SRAM views | trial-19, trial-18 |
-| power | reported | partition 46.37 mW at SS on the workload (trial-19); release 1.0's whole block 193.8 mW with its four partitions at 45.05 mW (trial-18); estimates | trial-19, trial-18 |
-| mutants caught, partition | 85% of 30, 70% of 20 control | 100% and 95% | trial-19 |
+| partition routing, DRC, LVS | no violation; ASAP7: no class of error beyond a stock block's | 0 router violations; `routing`, `drc` (42 of the die's 207 windows) and `lvs` (no LVS deck in the kit: metal and vias traced to the cell pins) pass | trial-20 |
+| top routing, DRC, LVS | as above | release 1.0: 0 router violations after the ECO's detailed route; `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass; worst signal slew 309.3 ps at SS against 320, clock-pin slew 55.9 ps at TT against 60. Main: not routed; trial-19's global route stopped with GRT-0232 (25 overflow in 20 gcells of the south strip under port 2), and trial-20's had not ended after 80 minutes | trial-18, trial-20 |
+| static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | partition 0.55% (trial-20); release 1.0's top 1.04% on VDD (6.54 mV) and on VSS (6.53 mV) with its partitions' currents (trial-18); estimates, typical-only SRAM views | trial-20, trial-18 |
+| power | reported | partition 46.48 mW at SS on the workload (trial-20); release 1.0's whole block 193.8 mW with its four partitions at 45.05 mW (trial-18); estimates | trial-20, trial-18 |
+| mutants caught, partition | 85% of 30, 70% of 20 control | 100% and 95% | trial-20 |
 | mutants caught, top | 85% of 30, 70% of 20 control | 100% and 85% | `signoff run --only lock,design,bench,mutants,coverage` on 73908cc |
-| line and branch coverage | 90% each | partition 99.5% and 98.5% (trial-19), top 99.6% and 99.2% (73908cc, as for the mutants) | CI fails under 90% |
-| SLVT share | at most 32% of cells | partition 1.2% of 70,654 cells (trial-19), release 1.0's top 0.6% of 33,105 cells (trial-18) | `make check-vt` |
-| RC correlation, routed partition | total within 5%, M2 to M6 within 10% | total +0.6%, worst layer M6 at -6.5% | `make rc-correlation`, trial-19 |
-| stage setup margins | each stage's margin covers what its worst 1% lose by sign-off | partition met: placement 110 ps against up to 108.4 ps, tree 75 against 47.9, global route 60 against 40.8, route 10 against 0 (trial-19). Release 1.0's top met: placement 100 against 45.3, tree 110 against 108.5, global route 65 against 52.1, ECO 10 against 0 (trial-18) | `make stage-margins` |
+| line and branch coverage | 90% each | partition 99.5% and 98.5% (trial-20), top 99.6% and 99.2% (73908cc, as for the mutants) | CI fails under 90% |
+| SLVT share | at most 32% of cells | partition 1.2% of 71,222 cells (trial-20), release 1.0's top 0.6% of 33,105 cells (trial-18) | `make check-vt` |
+| RC correlation, routed partition | total within 5%, M2 to M6 within 10% | total +0.6%, worst layer M6 at -6.8% | `make rc-correlation`, trial-20 |
+| stage setup margins | each stage's margin covers what its worst 1% lose by sign-off | partition met: placement 110 ps against up to 103.5 ps, tree 75 against 43.5, global route 60 against 35.5, ECO 10 against 0 (trial-20). Release 1.0's top met: placement 100 against 45.3, tree 110 against 108.5, global route 65 against 52.1, ECO 10 against 0 (trial-18) | `make stage-margins` |
 | flat timing across the hierarchy | both levels' netlists and parasitics in one timer, SS and FF | release 1.0 met it: setup +18.6 ps inside the top and +70.3 ps across a partition's edge; hold +4.8 ps inside the top and +8.1 ps across a partition's edge at FF. Not run on main, whose top is not routed | `make flat-timing`, trial-18 |
-| four-state simulation | no unknown control output after reset | both levels pass | `make four-state`, trial-19 |
-| scan shift simulation | every chain shifts | partition 8 of 8 chains, routed (trial-19); release 1.0's top 9 of 9 chains through the partitions (7,515 to 7,520 stages, and 70), routed (trial-18) | `scripts/scan_shift_sim` |
+| four-state simulation | no unknown control output after reset | both levels pass | `make four-state`, trial-20 |
+| scan shift simulation | every chain shifts | partition 8 of 8 chains, routed (trial-20); release 1.0's top 9 of 9 chains through the partitions (7,515 to 7,520 stages, and 70), routed (trial-18) | `scripts/scan_shift_sim` |
 
 ## Closed and open
 
-Closed: the specification, interface document and review table (R1 to R15, S1 to S6, F1 to F4); the protocol models; the full RTL of both levels, frozen at 64e3faa except for the two mends above; both testbenches with their mutant and coverage bars; `PW_WINDOW` = 16; the 1.6:1 outline and its floorplan checks; scan chains stitched by clock gate; the top's clock spine and balance to the partitions' own clock arrival; the top grid; release 1.0, with both levels signed off on one uninterrupted `make signoff` from a clean checkout and an empty build folder, by `signoff run --release` on that build, and its hand-off views (trial-18); main's partition, signed off with its project checks passing, and hold repaired without the kit's delay cells (trial-19).
+Closed: the specification, interface document and review table (R1 to R15, S1 to S6, F1 to F4); the protocol models; the full RTL of both levels, frozen at 64e3faa except for the two mends above; both testbenches with their mutant and coverage bars; `PW_WINDOW` = 16; the 1.6:1 outline and its floorplan checks; scan chains stitched by clock gate; the top's clock spine and balance to the partitions' own clock arrival; the top grid; release 1.0, with both levels signed off on one uninterrupted `make signoff` from a clean checkout and an empty build folder, by `signoff run --release` on that build, and its hand-off views (trial-18); main's partition, signed off with its project checks passing, hold repaired without the kit's delay cells, and its final stage taken from its ECO (trial-20).
 
-Open, listed here and in `signoff/pending` (`runs/trial-19.rst`, `runs/trial-18.rst` and `runs/trial-17.rst` have the causes):
+Open, listed here and in `signoff/pending` (`runs/trial-20.rst`, `runs/trial-19.rst`, `runs/trial-18.rst` and `runs/trial-17.rst` have the causes):
 
-* Main's top is not routed. Without the kit's delay cells, hold repair at the top's tree inserted 12,820 BUFx2, 10,141 of them in the 6 um south strip on the paths from the receive and request pins to the partitions, and its global route stopped with GRT-0232 (25 overflow in 20 gcells under the east end of port 2). Nothing of main's top is signed off, flat timing and the top's project checks did not run, and there are no hand-off views of main. Two trials from that run's top were judged at global route, and both routed it without overflow (`runs/trial-19.rst`). The top now keeps the one with fewer buffers, a hold margin of 4 ps at the tree and 16 ps at global route (9,994 and 533 buffers; setup +75.6 ps and hold +13.3 ps at global route). It is not yet routed.
-* Main's partition meets hold by +0.2 ps at FF (trial-19), so flat timing, which can read a block's hold a few ps worse than the block alone, may miss at its edges once the top is routed.
+* Main's top is not routed. Without the kit's delay cells, hold repair at the top's tree puts most of its buffers into the 6 um south strip, on the paths from the receive and request pins to the partitions. With a tree margin of 10 ps (trial-19: 12,820 buffers, 10,141 in the strip) global route stopped with GRT-0232. With 4 ps the stage routed without overflow in trial-19b (9,994 buffers, 7,825 in the strip), but in trial-20, whose placement differs only through the partition's views, 10,798 buffers (8,431 in the strip) left its incremental global route unfinished after over 80 minutes when the session ended (`runs/trial-20.rst`). The strip is at the edge of what global route carries, and the cause, hold buffers that the partitions' input budgets ask for, is not yet mended. Nothing of main's top is signed off, flat timing and the top's project checks did not run, and there are no hand-off views of main.
+* The partition's stages after its floorplan do not repeat byte for byte at a fixed thread count: from the same inputs on 12 threads, trial-20's placed database differed from trial-19's, and its global route gave +60.8 ps where trial-19's gave +61.4 ps. Its detailed route then missed hold by 1.0 ps at FF, which trial-19's had met by +0.2 ps; the ECO stage now repairs such a miss. Where the difference arises was not traced.
 * The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reach up to 704.7 ps of slew at SS at the partitions' pins (trial-17, before the ECO). The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges them; flat timing covers the paths. Trial-17a gave the views' inputs the cells' 320 ps limit and met it at placement and global route (+84.4 ps at global route); it is not routed and not in the repository.
 * Little room was left in three figures of release 1.0's top: the tree stage lost 108.5 ps against its 110 ps margin, the clock-pin slew is 55.9 ps at TT against 60, and the worst signal slew is 309.3 ps at SS against 320 (trial-18).
 * Three control mutants of the top survive: `rst | flush` stuck at 0 in port 0's timeout scan, an inverted reset in a receive copy gate's enable, and `u_bridge.busy` inverted. None changes behaviour that the specification fixes at the ports (`runs/bench-time.rst`). The bench, mutant and coverage run of 73908cc, with the `reset_access` run, gives 17 of 20 against the 70% bar.
 * One control mutant of the partition survives (`u_timeout_scan.scan_tag` reset to another tag). The specification does not fix which tag the timeout scan reads in a cycle, so no test from it can catch this one. The `scan_race` run learns the scan's order from timeout records, so it does not catch it either.
 * The top's bench runs took 16.2 s together in trial-18 (the `rtl_simulation_s` figure). With the `reset_access` run (47,407 cycles, 543 register accesses) they took 26.5 to 32.3 s on a loaded machine, against the 40 s that the sign-off command asks for. About 85% of their cycles are register accesses of 60 `clk` cycles each (`runs/bench-time.rst`).
 * A core reset whose `rst_n` falls within about 0.5 ns before the `csr_clk` edge that would acknowledge a register access leaves the outcome of that access undefined (interface document, Resets at the top). The figure is an estimate on trial-19's placed top.
-* The partition's ECO is not in its sign-off path, which signs off without it; the top's ECO routes every signal net again, because routing only the edited cells' nets stopped three times with DRT-1231 on one log flop's scan input.
+* The top's ECO routes every signal net again, because routing only the edited cells' nets stopped three times with DRT-1231 on one log flop's scan input.
 * The top's unit regions: the placer's regions counted every fixed cell of the die against the region and diverged (GPL-0304), so the top keeps its units apart with the south strip's partial blockage, two groups of placed registers, and flops lifted out of the south strip and the channels after placement. The registers and counters are placed in the north channel beside the event registers that feed them, not in the east column.
 * No mirrored copy of the block has been built or judged.
 
@@ -91,7 +91,7 @@ Other targets:
 | `make place BLOCK=tlc_port` | floorplan, power grid, scan insertion and placement |
 | `make cts`, `make groute` | clock tree and global route, each saved as a database in `build/BLOCK/` |
 | `make abstract BLOCK=tlc_port` | the partition's LEF and Liberty views for the top |
-| `make route`, `make eco`, `make final` | detailed routing, the ECO pass on the extracted layout, then fill, SPEF, netlist and GDS; the top's final stage takes its ECO (`flow/stages/eco.tcl`: cells on failing setup paths swapped for their SLVT twins, drivers of slew misses sized up, loads over 100 um from their driver and over 75% of the limit given a buffer halfway along the way, and hold buffers added, new cells padded by two sites; the top routes every signal net again on its global route, the partition only the nets on edited cells and their neighbours), the partition's its detailed route unless `FINAL_FROM=5_eco` is given |
+| `make route`, `make eco`, `make final` | detailed routing, the ECO pass on the extracted layout, then fill, SPEF, netlist and GDS; the final stage takes the ECO at both levels (`flow/stages/eco.tcl`: cells on failing setup paths swapped for their SLVT twins, drivers of slew misses sized up, loads over 100 um from their driver and over 75% of the limit given a buffer halfway along the way, and hold buffers added, new cells padded by two sites; the top routes every signal net again on its global route, the partition only the nets on edited cells and their neighbours); `FINAL_FROM=5_route` takes the detailed route instead |
 | `make clean-tech` | removes the technology setup's output; needed after a change in the kit's files or in `flow/tech/rc_model.tcl` alone, which the stages' stamps do not see |
 | `make abstract BLOCK=tlc_port ABSTRACT_FROM=6_final` | the routed partition's views, one corner a session |
 | `make model` | the Murphi models of the completion and ordering protocols (outside CI) |
