@@ -71,7 +71,7 @@ The top's stages ran from the floorplan on against the partition's new views, wh
     4_groute   slew rounds (213, 5, 1 and 0 buffers), setup repair (+67.9 ps), hold repair (3,746 endpoints, worst -47.3 ps
                at u_port2/cfg_flush; 88 buffers, leaving -1.1 ps at u_regs.port_word[26]), then the incremental global route
 
-Trial-19b, from trial-19's placement with the same settings, inserted 9,994 buffers at the tree, 7,825 of them in the strip, and finished its global-route stage in 26 minutes without overflow. Here the incremental global route after the repairs had run for over 80 minutes on one thread, where trial-19's stopped with GRT-0232 after 49 minutes, when the session's time ran out. The strip held 606 more hold buffers than in trial-19b, from a placement that differs from trial-19's only through the partition's views, so the 4 ps tree margin leaves the strip close to what global route can carry. Whether this global route would have ended without overflow was not seen. The top's later stages, its sign-off run and the checks that need a routed top did not run.
+Trial-19b, from trial-19's placement with the same settings, inserted 9,994 buffers at the tree, 7,825 of them in the strip, and finished its global-route stage in 26 minutes without overflow. Here the stage had run for 2 hours, the incremental global route after the repairs for about 70 minutes of them on one thread, when the session's time ran out; trial-19's whole stage stopped with GRT-0232 after 49 minutes. The strip held 606 more hold buffers than in trial-19b, from a placement that differs from trial-19's only through the partition's views, so the 4 ps tree margin leaves the strip close to what global route can carry. Whether this global route would have ended without overflow was not seen. The top's later stages, its sign-off run and the checks that need a routed top did not run.
 
 Not checked
 -----------

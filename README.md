@@ -23,7 +23,7 @@ Main is not signed off. Since release 1.0 it mends two faults of the RTL and kee
 * A register access pending when `rst_n` fell could be acknowledged from before the reset, so a write was undone and a read returned the old value (2097b78). The core reset now clears the bridge's acknowledge synchronizer at once. The top testbench's `reset_access` run catches it.
 * Hold repair no longer frees the kit's HB delay cells at either level (5edfa19). The partition's global placement keeps the 12 um beside its south pins at 35% density so that the hold buffers have room (a81d673).
 
-On trial-20, `make -j3 signoff` on a clean checkout of 1c8f980, started again in the same build folder on a6a8476, the partition signs off (`SIGNOFF PASS tlc_port: 28 passed`) and its project checks pass. Its final stage now takes the ECO stage, which repaired a hold miss of 1.0 ps at FF that the detailed route had left. Its top's global-route stage was still running its incremental route, over 80 minutes in, when the session's time ran out. The top of main is not signed off, and there are no hand-off views of main. The RTL is frozen at commit 64e3faa except for those two mends, each made for a failing test.
+On trial-20, `make -j3 signoff` on a clean checkout of 1c8f980, started again in the same build folder on a6a8476, the partition signs off (`SIGNOFF PASS tlc_port: 28 passed`) and its project checks pass. Its final stage now takes the ECO stage, which repaired a hold miss of 1.0 ps at FF that the detailed route had left. Its top's global-route stage was still running its incremental route, 2 hours into the stage, when the session's time ran out. The top of main is not signed off, and there are no hand-off views of main. The RTL is frozen at commit 64e3faa except for those two mends, each made for a failing test.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ The partition's figures come from trial-20, the partition of main (`runs/trial-2
 | partition starting utilization | 54% | 53.5% at the floorplan (85.968 x 229.23 um) | trial-20, `make check-floorplan` |
 | outline | 1.58:1 to 1.62:1, die at most 115,000 um2, partition at most 19,900 um2 | die 423.52 x 262.83 um, 1.611:1, 111,315 um2; partition 19,706 um2; the first outline (1.699:1) missed the ratio | trial-18, `make check-floorplan`; main's floorplan is the same |
 | partition routing, DRC, LVS | no violation; ASAP7: no class of error beyond a stock block's | 0 router violations; `routing`, `drc` (42 of the die's 207 windows) and `lvs` (no LVS deck in the kit: metal and vias traced to the cell pins) pass | trial-20 |
-| top routing, DRC, LVS | as above | release 1.0: 0 router violations after the ECO's detailed route; `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass; worst signal slew 309.3 ps at SS against 320, clock-pin slew 55.9 ps at TT against 60. Main: not routed; trial-19's global route stopped with GRT-0232 (25 overflow in 20 gcells of the south strip under port 2), and trial-20's had not ended after 80 minutes | trial-18, trial-20 |
+| top routing, DRC, LVS | as above | release 1.0: 0 router violations after the ECO's detailed route; `routing`, `drc` (233 of the die's 1,161 windows) and `lvs` pass; worst signal slew 309.3 ps at SS against 320, clock-pin slew 55.9 ps at TT against 60. Main: not routed; trial-19's global route stopped with GRT-0232 (25 overflow in 20 gcells of the south strip under port 2), and trial-20's had not ended after 2 hours | trial-18, trial-20 |
 | static IR drop | at most 3% per rail, 1.0% in the partition and 2.0% at the top | partition 0.55% (trial-20); release 1.0's top 1.04% on VDD (6.54 mV) and on VSS (6.53 mV) with its partitions' currents (trial-18); estimates, typical-only SRAM views | trial-20, trial-18 |
 | power | reported | partition 46.48 mW at SS on the workload (trial-20); release 1.0's whole block 193.8 mW with its four partitions at 45.05 mW (trial-18); estimates | trial-20, trial-18 |
 | mutants caught, partition | 85% of 30, 70% of 20 control | 100% and 95% | trial-20 |
@@ -61,7 +61,7 @@ Closed: the specification, interface document and review table (R1 to R15, S1 to
 
 Open, listed here and in `signoff/pending` (`runs/trial-20.rst`, `runs/trial-19.rst`, `runs/trial-18.rst` and `runs/trial-17.rst` have the causes):
 
-* Main's top is not routed. Without the kit's delay cells, hold repair at the top's tree puts most of its buffers into the 6 um south strip, on the paths from the receive and request pins to the partitions. With a tree margin of 10 ps (trial-19: 12,820 buffers, 10,141 in the strip) global route stopped with GRT-0232. With 4 ps the stage routed without overflow in trial-19b (9,994 buffers, 7,825 in the strip), but in trial-20, whose placement differs only through the partition's views, 10,798 buffers (8,431 in the strip) left its incremental global route unfinished after over 80 minutes when the session ended (`runs/trial-20.rst`). The strip is at the edge of what global route carries, and the cause, hold buffers that the partitions' input budgets ask for, is not yet mended. Nothing of main's top is signed off, flat timing and the top's project checks did not run, and there are no hand-off views of main.
+* Main's top is not routed. Without the kit's delay cells, hold repair at the top's tree puts most of its buffers into the 6 um south strip, on the paths from the receive and request pins to the partitions. With a tree margin of 10 ps (trial-19: 12,820 buffers, 10,141 in the strip) global route stopped with GRT-0232. With 4 ps the stage routed without overflow in trial-19b (9,994 buffers, 7,825 in the strip), but in trial-20, whose placement differs only through the partition's views, 10,798 buffers (8,431 in the strip) left its global-route stage unfinished after 2 hours when the session ended (`runs/trial-20.rst`). The strip is at the edge of what global route carries, and the cause, hold buffers that the partitions' input budgets ask for, is not yet mended. Nothing of main's top is signed off, flat timing and the top's project checks did not run, and there are no hand-off views of main.
 * The partition's stages after its floorplan do not repeat byte for byte at a fixed thread count: from the same inputs on 12 threads, trial-20's placed database differed from trial-19's, and its global route gave +60.8 ps where trial-19's gave +61.4 ps. Its detailed route then missed hold by 1.0 ps at FF, which trial-19's had met by +0.2 ps; the ECO stage now repairs such a miss. Where the difference arises was not traced.
 * The partitions' configuration inputs (`cfg_tick_div`, `cfg_timeout`) reach up to 704.7 ps of slew at SS at the partitions' pins (trial-17, before the ECO). The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges them; flat timing covers the paths. Trial-17a gave the views' inputs the cells' 320 ps limit and met it at placement and global route (+84.4 ps at global route); it is not routed and not in the repository.
 * Little room was left in three figures of release 1.0's top: the tree stage lost 108.5 ps against its 110 ps margin, the clock-pin slew is 55.9 ps at TT against 60, and the worst signal slew is 309.3 ps at SS against 320 (trial-18).
