@@ -13,6 +13,7 @@
     "rtl/tlc_report.sv",
     "rtl/tlc_port.sv",
     "rtl/tlc_sync.sv",
+    "rtl/tlc_sync_clear.sv",
     "rtl/tlc_reset_sync.sv",
     "rtl/tlc_sram_1p.sv",
     "rtl/tlc_csr_bridge.sv",

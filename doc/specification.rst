@@ -123,7 +123,7 @@ Top ``privet_tlc``
      - ``tlc_log``
      - record assembly per port, round-robin merge, 256 records of 256 bits in two ``tlc_sram_1p`` wrappers of ``fakeram_256x128``, overflow count
    * - RAS and resets
-     - ``tlc_ras``, ``tlc_reset_sync``, ``tlc_sync``
+     - ``tlc_ras``, ``tlc_reset_sync``, ``tlc_sync``, ``tlc_sync_clear``
      - severity-mapped RAS levels registered at the pins, one reset synchronizer per domain, level synchronizers of the bridge
    * - interface pipeline
      - in ``privet_tlc``
@@ -132,7 +132,7 @@ Top ``privet_tlc``
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` clocks everything but the register side of the bridge. ``csr_clk`` clocks the register side and scan chain 8. The only signals that cross between the two are the bridge's request and acknowledge levels, each through a two-flop ``tlc_sync``, and the address, write data and read data that they qualify. The held values are stable for at least two cycles of the receiving clock before they are used. The core-reset level is synchronized into ``csr_clk`` so that the bridge takes no new access while the core side is in reset. The core reset, as its synchronizer asserts it, also clears both flops of the acknowledge synchronizer at once, without a ``csr_clk`` edge, and the core side's acknowledge register from the next ``clk`` edge. An acknowledge already on its way is then lost, the request stays pending, and the core side performs it again after the reset. The acknowledge is low when the clear is released, because the core side's own reset leaves a cycle later.
+``clk`` clocks everything but the register side of the bridge. ``csr_clk`` clocks the register side and scan chain 8. The only signals that cross between the two are the bridge's request and acknowledge levels, the request through a two-flop ``tlc_sync`` and the acknowledge through a two-flop ``tlc_sync_clear``, and the address, write data and read data that they qualify. The held values are stable for at least two cycles of the receiving clock before they are used. The core-reset level is synchronized into ``csr_clk`` so that the bridge takes no new access while the core side is in reset. When the core reset asserts, the acknowledge synchronizer is cleared without a ``csr_clk`` edge, as stated below, and the core side's acknowledge register from the next ``clk`` edge. An acknowledge already on its way is then lost, the request stays pending, and the core side performs it again after the reset. The acknowledge is low when the clear is released, because the core side's own reset leaves a cycle later.
 
 Each level's clock tree is built after placement, on M4 to M6 in the partition and M4 to M7 at the top, with BUFx4 to BUFx12f buffers and a double-spaced rule on the root net only. The partition's tree has 116 gated branches (allocation-queue entries, header stages, beat copies, window entries, record queue and the macro wrappers). After the tree, its flops are clocked between 300 and 350 ps after the clock pin at SS, and the views give 235 to 296 ps at the pin's load.
 
@@ -140,7 +140,7 @@ At the top, the clock runs from the west pin along a spine of BUFx12f repeaters 
 
 The partition's flops are clocked at its pin plus its own mean clock arrival, which the partition's views carry for each corner from the partition's parasitics. The views' clock-tree paths understate it: 235 to 296 ps at SS where the flops arrive at 300 to 350 ps. BUFx4 delay buffers then go in ahead of the partition trunk, each tap and each clock gate, one at a time, until every group of flops is within 13 ps of the latest large group at SS. The partition's tree is built from the same buffers, so both sides scale alike from SS to FF. The balance is done once on the placement's estimate and again on a global route of the legal tree, because gated flops came up to 150 ps later on the global routes.
 
-Every flip-flop uses a synchronous reset from a per-domain reset synchronizer, because no ASAP7 scan flop has an asynchronous reset. Each synchronizer asserts asynchronously and releases on the second edge. The core reset then passes through a register at the top and a register per partition in the north channel, and the partition registers it once more at its edge. Every clock gate's enable includes the synchronous reset, so gated registers take their reset values. The synchronizer flops are the only non-scan flops. With ``scan_mode`` = 1 the synchronizers are bypassed.
+The core reset from its synchronizer also clears the two flip-flops of the register bridge's acknowledge synchronizer (``tlc_sync_clear``) at once, and every other flip-flop of the design is reset synchronously. The synchronous resets come from a per-domain reset synchronizer, because no ASAP7 scan flop has an asynchronous reset. Each synchronizer asserts asynchronously and releases on the second edge. The core reset then passes through a register at the top and a register per partition in the north channel, and the partition registers it once more at its edge. Every clock gate's enable includes the synchronous reset, so gated registers take their reset values. The synchronizer flops are the only non-scan flops. With ``scan_mode`` = 1 the synchronizers are bypassed.
 
 Scan
 ----
