@@ -316,23 +316,28 @@ proc balance {groups target} {
 
     # a new delay buffer goes in just ahead of each early group's entry
     foreach group $early {
-      set entry [dict get $::entries $group]
-      set input [[lindex $entry 0] getNet]
-      lassign [[[lindex $entry 0] getInst] getLocation] x y
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_delay_$::delays]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      set output [odb::dbNet_create $block clock_delay_${::delays}_net]
-      $output setSigType CLOCK
-      foreach iterm $entry {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      [$cell findITerm A] connect $input
-      [$cell findITerm Y] connect $output
-      incr ::delays
+      delay_group $group
     }
   }
+}
+
+proc delay_group {group} {
+  set block [ord::get_db_block]
+  set entry [dict get $::entries $group]
+  set input [[lindex $entry 0] getNet]
+  lassign [[[lindex $entry 0] getInst] getLocation] x y
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_delay_$::delays]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_delay_${::delays}_net]
+  $output setSigType CLOCK
+  foreach iterm $entry {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $output
+  incr ::delays
 }
 
 proc balance_target {groups} {
@@ -374,6 +379,76 @@ balance $taps $target
 balance $gate_flops $target
 report_groups $taps "taps at SS on global routes"
 report_groups $gate_flops "clock gates at SS on global routes"
+
+# input alignment
+# The receive and request pins drive the partitions' inputs with no
+# register at the top, and their budgets count from the mean clock arrival
+# at the top's registers. The balance above is at SS. On trial-20's
+# placement, balanced so, those 3,252 inputs had a worst hold slack of
+# -51.9 ps at FF on the global routes (median +11.3 ps, 1,626 under 0), with
+# the 29 ps of hold uncertainty at the partitions' clock pins. Hold repair
+# without the kit's delay cells then put some four BUFx2 on each failing
+# input, 8,431 of trial-20's 10,798 hold buffers in the 6 um south strip,
+# and the strip's global route did not end. Every tap of the top's
+# registers therefore takes one more delay buffer at a time, which moves
+# the top's registers and the mean that the budgets count from alike, until
+# the worst hold slack of those inputs at FF reaches the global route's
+# hold margin, or one more buffer would take the worst setup slack of the
+# paths into the partitions at SS below the tree's setup margin. The paths
+# from the partitions' outputs (some 370) to the top's registers lose as
+# much hold, and their hold buffers stand in the north channel. On
+# trial-20's placement four buffers a tap gave +2.3 ps and +125.4 ps, and
+# the tree's hold repair put 3,424 buffers, none in the south strip
+# (trial-20a).
+set core_input_ports [get_ports {rx* req*}]
+set partition_input_pins {}
+foreach pin $partition_pins {
+  set inst [get_cells -of_objects $pin]
+  foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[get_full_name $input] ne [get_full_name $pin]} {
+      lappend partition_input_pins $input
+    }
+  }
+}
+proc alignment_slacks {} {
+  estimate_parasitics $::balance_estimate
+  set hold [find_timing_paths -path_delay min -from $::core_input_ports -corner FF \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set hold_slacks [lmap path $hold {get_property $path slack}]
+  set setup [find_timing_paths -path_delay max -to $::partition_input_pins -corner SS \
+    -group_path_count 1 -sort_by_slack]
+  set setup_slack [expr {$setup eq {} ? 1e6 : [get_property [lindex $setup 0] slack]}]
+  set count [llength $hold_slacks]
+  if {$count == 0} {
+    error "clock: no hold path from the receive and request pins"
+  }
+  set failing 0
+  foreach slack $hold_slacks {
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+  puts [format "clock: inputs at FF: worst hold %.1f ps, median %.1f ps, %d of %d under 0; paths into the partitions at SS: worst setup %.1f ps" \
+    [lindex $hold_slacks 0] [lindex $hold_slacks [expr {$count / 2}]] $failing $count $setup_slack]
+  return [list [lindex $hold_slacks 0] $setup_slack]
+}
+set tap_groups [dict keys $tap_flops]
+set step 0
+set buffer_ss 23.0
+lassign [alignment_slacks] hold_slack setup_slack
+while {$hold_slack < $hold_margin_groute && $step < 10} {
+  if {$setup_slack - $buffer_ss < [dict get $setup_margin cts]} {
+    puts "clock: input alignment stops: one more delay would leave the partitions' inputs under the tree's setup margin at SS"
+    break
+  }
+  foreach group $tap_groups {
+    delay_group $group
+  }
+  incr step
+  lassign [alignment_slacks] hold_slack setup_slack
+}
+puts "clock: input alignment added $step delay buffers ahead of each of [llength $tap_groups] taps"
+report_groups $taps "taps at SS on global routes, aligned"
 
 # spine, trunk, taps and delay buffers, legal before timing repair
 detailed_placement
