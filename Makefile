@@ -26,16 +26,19 @@ ABSTRACT_FROM ?= 3_cts
 # buffers, and routes again the nets of the edited cells and their
 # neighbours (the top: every signal net). The partition's detailed route
 # alone missed hold at FF by 1.0 ps at one endpoint in trial-20, with the
-# same inputs that met it by +0.2 ps in trial-19. FINAL_FROM=5_route on the
+# same inputs that met it by +0.2 ps in trial-19. The top's final stage
+# takes the Vt-only pass after its ECO (flow/stages/eco_vt.tcl), because the
+# ECO routes every signal net of the top again and the new wires left one
+# pin 1.3 ps over the slew limit in trial-21. FINAL_FROM=5_route on the
 # command line takes the detailed route instead, at both levels.
 FINAL_FROM_tlc_port := 5_eco
-FINAL_FROM_privet_tlc := 5_eco
+FINAL_FROM_privet_tlc := 5_eco_vt
 ifdef FINAL_FROM
 FINAL_FROM_tlc_port := $(FINAL_FROM)
 FINAL_FROM_privet_tlc := $(FINAL_FROM)
 endif
 
-.PHONY: all tech floorplan pdn place cts groute route eco final abstract views handoff model clean-block FORCE
+.PHONY: all tech floorplan pdn place cts groute route eco eco_vt final abstract views handoff model clean-block FORCE
 all: final
 
 include flow/synth/synth.mk
@@ -132,6 +135,14 @@ build/$(1)/5_eco.hash: build/$(1)/5_route.odb $$(COMMON_$(1)) flow/stages/eco.tc
 build/$(1)/5_eco.odb: build/$(1)/5_eco.hash
 	$$(call openroad,$(1),5_eco,eco)
 
+# A Vt-only pass after the ECO (flow/stages/eco_vt.tcl): the driver of a
+# pin that the ECO's new wires leave over the slew limit is swapped for its
+# SLVT twin, and no wire changes.
+build/$(1)/5_eco_vt.hash: build/$(1)/5_eco.odb $$(COMMON_$(1)) flow/stages/eco_vt.tcl FORCE
+	$$(call stamp,$$^,$$(SETTINGS_$(1)))
+build/$(1)/5_eco_vt.odb: build/$(1)/5_eco_vt.hash
+	$$(call openroad,$(1),5_eco_vt,eco_vt)
+
 build/$(1)/6_final.hash: build/$(1)/$$(FINAL_FROM_$(1)).odb $$(COMMON_$(1)) flow/stages/final.tcl \
     flow/stages/gds.py $$(foreach partition,$$(PARTITIONS_$(1)),build/$$(partition)/6_final.gds) FORCE
 	$$(call stamp,$$^,$$(SETTINGS_$(1)) $$(FINAL_FROM_$(1)))
@@ -187,6 +198,7 @@ cts: $(B)/3_cts.odb
 groute: $(B)/4_groute.odb
 route: $(B)/5_route.odb
 eco: $(B)/5_eco.odb
+eco_vt: $(B)/5_eco_vt.odb
 final: $(B)/6_final.odb
 abstract: $(call block_views,$(BLOCK))
 

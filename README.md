@@ -91,7 +91,7 @@ Other targets:
 | `make place BLOCK=tlc_port` | floorplan, power grid, scan insertion and placement |
 | `make cts`, `make groute` | clock tree and global route, each saved as a database in `build/BLOCK/` |
 | `make abstract BLOCK=tlc_port` | the partition's LEF and Liberty views for the top |
-| `make route`, `make eco`, `make final` | detailed routing, the ECO pass on the extracted layout, then fill, SPEF, netlist and GDS; the final stage takes the ECO at both levels (`flow/stages/eco.tcl`: cells on failing setup paths swapped for their SLVT twins, drivers of slew misses sized up, loads over 100 um from their driver and over 75% of the limit given a buffer halfway along the way, and hold buffers added, new cells padded by two sites; the top routes every signal net again on its global route, the partition only the nets on edited cells and their neighbours); `FINAL_FROM=5_route` takes the detailed route instead |
+| `make route`, `make eco`, `make eco_vt`, `make final` | detailed routing, the ECO pass on the extracted layout, the top's Vt-only pass after it, then fill, SPEF, netlist and GDS; the final stage takes the ECO in the partition and the Vt-only pass at the top (`flow/stages/eco_vt.tcl`: on an extraction of the ECO's layout, the driver of each pin over the slew limit less 10 ps is swapped for its SLVT twin, which keeps its footprint, pins and wires; a swap that costs hold is taken back) (`flow/stages/eco.tcl`: cells on failing setup paths swapped for their SLVT twins, drivers of slew misses sized up, loads over 100 um from their driver and over 75% of the limit given a buffer halfway along the way, and hold buffers added, new cells padded by two sites; the top routes every signal net again on its global route, the partition only the nets on edited cells and their neighbours); `FINAL_FROM=5_route` takes the detailed route instead |
 | `make clean-tech` | removes the technology setup's output; needed after a change in the kit's files or in `flow/tech/rc_model.tcl` alone, which the stages' stamps do not see |
 | `make abstract BLOCK=tlc_port ABSTRACT_FROM=6_final` | the routed partition's views, one corner a session |
 | `make model` | the Murphi models of the completion and ordering protocols (outside CI) |
