@@ -3,7 +3,7 @@ Privet-TLC integration notes
 
 Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 root ports. It is delivered as one hard block, ``privet_tlc``, of 423.52 x 262.83 um (1.61:1, long side south, 111,315 um2) on the ASAP7 kit. The partition ``tlc_port`` is placed four times along the south edge as ``u_port0`` to ``u_port3``, west to east. The header log stands in an east column below the monitor's keep-out, and the register bridge in a strip along the west edge. The core clock runs at 1.0 GHz at SS (0.63 V, 100 C) and the register clock at 100 MHz. The server processor has eight x16 root ports and places the block twice.
 
-Release 1.0, commit 505ce94 (tag ``v1.0``), is signed off at both levels, and the views below are its views. Later commits mend two faults that release 1.0 carries: a completion-timeout record for a read that its last completion ended in the same cycle as the timeout scan's decision, and a register access acknowledged from before a core reset that fell while it was pending. They also keep the kit's delay cells out of hold repair. Their partition signs off (trial-20, ``runs/trial-20.rst``), but their top is not yet signed off, so no views of them exist. Its release run, trial-18 (``runs/trial-18.rst``), is one ``make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"`` on a clean checkout of 505ce94 with an empty build folder, followed on the same build by ``signoff run --release`` on each level and by ``make handoff``. Both levels passed both runs. Each figure below names its run, and figures from trial-7 and earlier belong to the first outline of 433.296 x 255.0 um. Behaviour at the ports and registers is given in the interface document (Privet-TLC interfaces).
+Release 1.0, commit 505ce94 (tag ``v1.0``), is signed off at both levels, and the views below are its views. Later commits mend two faults that release 1.0 carries: a completion-timeout record for a read that its last completion ended in the same cycle as the timeout scan's decision, and a register access acknowledged from before a core reset that fell while it was pending. They also keep the kit's delay cells out of hold repair, and move the top's registers later in its clock tree so that the receive and request pins meet hold without the kit's delay cells. Both levels of main pass the sign-off command (trial-21, ``runs/trial-21.rst``), but two of the project's own checks fail at its top (stage margins, and flat timing's hold at FF on paths from the input pins), so main is not released and no views of it exist. Its release run, trial-18 (``runs/trial-18.rst``), is one ``make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"`` on a clean checkout of 505ce94 with an empty build folder, followed on the same build by ``signoff run --release`` on each level and by ``make handoff``. Both levels passed both runs. Each figure below names its run, and figures from trial-7 and earlier belong to the first outline of 433.296 x 255.0 um. Behaviour at the ports and registers is given in the interface document (Privet-TLC interfaces).
 
 Views
 -----
@@ -52,7 +52,7 @@ Clocks
 
 ``clk`` (1.000 ns in the ``func`` mode) enters on the west edge level with the north channel. A spine of BUFx12f repeaters carries it along the north channel to the four partitions and down the channel east of port 3 to the east column. ``csr_clk`` (10.000 ns) enters lower on the same edge and clocks the register side of the bridge and scan chain 8. The ``shift`` mode times both clocks at 10.000 ns. The constraints take 30 ps of setup and 8 ps of hold uncertainty on each clock, and jitter or skew that the chip adds beyond that is not covered.
 
-Each port budget counts from the mean arrival of the port's clock at the registers of the block, at each corner, and not from the clock pin. A chip register that launches into the block or captures from it is taken to be clocked at that mean arrival, and any difference comes out of the budget. On the routed top of trial-18 the mean arrival at its ``clk`` registers is 0.620 ns after the pin at SS, 0.474 ns at TT and 0.390 ns at FF, and at its ``csr_clk`` registers 0.147, 0.111 and 0.090 ns. Sign-off records these for each clock and corner. ``make views`` writes the mean arrival for each corner beside the Liberty views.
+Each port budget counts from the mean arrival of the port's clock at the registers of the block, at each corner, and not from the clock pin. A chip register that launches into the block or captures from it is taken to be clocked at that mean arrival, and any difference comes out of the budget. On the routed top of trial-18 the mean arrival at its ``clk`` registers is 0.620 ns after the pin at SS, 0.474 ns at TT and 0.390 ns at FF, and at its ``csr_clk`` registers 0.147, 0.111 and 0.090 ns. On main's routed top (trial-21), whose tree moves its registers later, the ``clk`` figures are 0.723, 0.552 and 0.452 ns, and the ``csr_clk`` figures 0.148, 0.111 and 0.091 ns. Sign-off records these for each clock and corner. ``make views`` writes the mean arrival for each corner beside the Liberty views.
 
 ``csr_clk`` has no frequency or phase relation to ``clk``. The only signals that cross between the clocks are the bridge's request and acknowledge levels, each through a two-flop synchronizer, and the held address, write data and read data that they qualify. Each path between the clocks is bounded by one core period without clock latency and has no hold check. The chip need not relate or balance the two clocks. A register access takes about five ``csr_clk`` cycles.
 

@@ -499,6 +499,8 @@ Correlation and margins. The tables below come from trial-18, the release run, a
      - 0.0
      - yes
 
+On main's top, whose tree moves its registers later (trial-21, ``runs/trial-21.rst``), the margins are not covered: the worst 1% lose up to 146.3 ps after placement, 129.2 ps after the tree and 82.2 ps after global route, all on the log's overflow and count flops behind ``log_reset``.
+
 Protocol models
 ---------------
 

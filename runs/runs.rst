@@ -829,6 +829,36 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - not reached
      - not routed
      - not reported
+   * - trial-21
+     - ``tlc_port``
+     - 9c311e0, 0b1a95e
+     - trial-20's stages kept, signed off again
+     - +46.2
+     - 0.00
+     - +7.9
+     - none
+     - 0
+     - 10,846.0 um2 of cells
+   * - trial-21
+     - ``privet_tlc``
+     - 9c311e0
+     - ECO, one pin 1.3 ps over the slew limit
+     - +32.0
+     - 0.00
+     - +5.9
+     - none
+     - 0
+     - 86,546 (78%, partitions included)
+   * - trial-21
+     - ``privet_tlc``
+     - 0b1a95e (final stage from the Vt-only pass)
+     - Vt-only pass (1 driver to SLVT), signed off; stage margins and flat timing's hold missed
+     - +32.0
+     - 0.00
+     - +5.9
+     - none
+     - 0
+     - 86,546 (78%, partitions included)
 
 Records
 -------
@@ -872,3 +902,5 @@ Records
 ``trial-19.rst`` covers ``make -j3 signoff`` from a clean checkout of a81d673, with the two RTL mends after release 1.0 and hold repair without the kit's delay cells: the partition's global route overflowed beside its south pins until global placement kept that band at 35%, the partition then signed off (``SIGNOFF PASS tlc_port: 28 passed``) with every project check passing, and the top's global-route stage stopped with GRT-0232 in the south strip.
 
 ``trial-20.rst`` covers ``make -j3 signoff`` from a clean checkout of 1c8f980, started again in the same build folder on a6a8476: the partition's detailed route missed hold by 1.0 ps at FF where trial-19's had met it, its final stage now takes the ECO stage, and it signed off (``SIGNOFF PASS tlc_port: 28 passed``) with every project check passing; the top's global-route stage, with 10,798 hold buffers from the tree, had not finished when the session ended.
+
+``trial-21.rst`` covers ``make -j3 signoff`` on a clean checkout of 9c311e0 in trial-20's build folder, started again on 0b1a95e: the top's tree moves its registers later until the receive and request inputs meet hold at FF, so that the south strip holds 10 hold buffers in the end where trial-20's tree alone put 8,431; the top routed without the kit's delay cells, a Vt-only pass after its ECO for one slew pin, both levels passing the sign-off command, and the top's stage margins and flat timing's hold at FF missed.
