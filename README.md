@@ -72,7 +72,7 @@ The figures come from trial-21, main's run (`runs/trial-21.rst`), whose partitio
 
 Closed: the specification, interface document and review table (R1 to R15, S1 to S6, F1 to F4); the protocol models; the full RTL of both levels, frozen at 64e3faa except for the two mends above; both testbenches with their mutant and coverage bars; `PW_WINDOW` = 16; the 1.6:1 outline and its floorplan checks; scan chains stitched by clock gate; the top's clock spine and balance to the partitions' own clock arrival; the top grid; release 1.0, with both levels signed off on one uninterrupted `make signoff` from a clean checkout and an empty build folder, by `signoff run --release` on that build, and its hand-off views (trial-18); main's partition, signed off with its project checks passing, hold repaired without the kit's delay cells, and its final stage taken from its ECO (trial-20); main's top, routed without the kit's delay cells and passing the sign-off command, its scan shift, four-state, Vt-mix and floorplan checks, and flat timing's setup (trial-21).
 
-Open (`runs/trial-21.rst`, `runs/trial-20.rst`, `runs/trial-18.rst` and `runs/trial-17.rst` have the causes; `signoff/pending` is empty, since both levels pass the sign-off command):
+Open (`runs/trial-21.rst`, `runs/trial-20.rst`, `runs/trial-18.rst` and `runs/trial-17.rst` have the causes). `signoff/pending` lists each miss of a check with its figure: under `stage-margins` and `flat-timing`, the two project checks that the top misses on trial-21. It has no row under a level's name, since both levels pass the sign-off command:
 
 * The top's stage margins are not covered (trial-21): its worst 1% lose up to 146.3 ps after placement against a margin of 100 ps, 129.2 ps after the tree against 110 and 82.2 ps after global route against 65. The largest losses at every stage are the log's overflow and count flops, on paths from `log_reset` through the reset fan-out to the east column (final +32.0 ps at `u_log.overflow[15]`). Why they lose more than release 1.0's worst (108.5 ps at the tree, the bridge's handshake flops) was not traced; the margins or the estimate before the tree must change, and every stage of the top runs again then.
 * Flat timing misses hold at FF (trial-21): -21.9 ps inside the top, at the delivery registers (`dlv_id_q[116]` from `dlv0_id[116]`), and -18.8 ps across a partition's edge, at the receive and request inputs (`u_port2/u_rx_extract.beat_data[222]` from `rx2_data[222]`). Both start at the top's input pins, whose budgets count from the register nearest the mean clock arrival. Sign-off, on the partitions' views, takes that mean over the top's own registers (0.452 ns at FF), and an OpenROAD session of the flow that times the final database as sign-off does gives +5.5 and +5.3 ps on those two paths. The flat check reads the same constraints in one timer without a database, so its mean takes the 55,264 flops of the four partitions as well, and the register it counts from is clocked 27.3 ps earlier at FF (384.7 ps against 412.0 ps). The worst paths that the flat check reports from the partitions' outputs to the top's registers meet hold (+4.2 ps at `rec_data_q[60]`, +16.9 ps at `evt_count_q[29]`); whether every failing endpoint starts at an input pin was not counted. The flat check does not yet take sign-off's reference register, and whether the chip's registers keep to the mean over the top's own registers is for the chip to confirm.
