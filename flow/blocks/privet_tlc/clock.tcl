@@ -394,7 +394,8 @@ report_groups $gate_flops "clock gates at SS on global routes"
 # the top's registers and the mean that the budgets count from alike, until
 # the worst hold slack of those inputs at FF reaches the global route's
 # hold margin, or one more buffer would take the worst setup slack of the
-# paths into the partitions at SS below the tree's setup margin. The paths
+# paths into the partitions at SS below the alignment's setup floor, which
+# setup.tcl sets. The paths
 # from the partitions' outputs (some 370) to the top's registers lose as
 # much hold, and their hold buffers stand in the north channel. On
 # trial-20's placement four buffers a tap gave +2.3 ps and +125.4 ps, and
@@ -437,8 +438,8 @@ set step 0
 set buffer_ss 23.0
 lassign [alignment_slacks] hold_slack setup_slack
 while {$hold_slack < $hold_margin_groute && $step < 10} {
-  if {$setup_slack - $buffer_ss < [dict get $setup_margin cts]} {
-    puts "clock: input alignment stops: one more delay would leave the partitions' inputs under the tree's setup margin at SS"
+  if {$setup_slack - $buffer_ss < $alignment_setup_floor} {
+    puts "clock: input alignment stops: one more delay would leave the partitions' inputs under the alignment's setup floor at SS"
     break
   }
   foreach group $tap_groups {

@@ -123,15 +123,28 @@ set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
 # timing repair
 # Setup margin (ps) for each stage, to cover what the worst endpoints lose
-# between that stage's estimate and the extracted layout. Each covers the
-# largest loss of its stage's worst 1% in trial-16, the clean make signoff
-# of 88eb29e: placement 76.2 ps, the tree 103.8 and global route 56.8. The
-# tree leaves flops of one balanced group up to 71 ps apart (the east
-# column against the west strip), which no estimate before it sees, and in
-# trial-16a the bridge's acknowledge lost 87.2 ps between placement and
-# global route that way. Raising the margins to these figures added 0.03%
-# of area at global route in trial-16c.
-set setup_margin {place 100 cts 110 groute 65 route 10}
+# between that stage's estimate and the extracted layout. In trial-21 the
+# largest losses of each stage's worst 1% were 146.3 ps after placement,
+# 129.2 after the tree and 82.2 at global route, all on the log's overflow
+# and count flops behind log_reset. Most of that is wire: the reset's
+# fan-out runs from the north channel down the channel east of port 3 to
+# the east column, and one of its nets (wire3722 to _19493_, 167.5 um
+# apart) has a 121 um vertical run on M3 at 31 ohm/um, where the estimate
+# takes 23 ohm/um. That wire's delay was 45.5 ps placed, 46.6 ps on the
+# global route, 67.7 ps routed and 86.7 ps after the ECO routed it again.
+# The tree also leaves flops of one balanced group up to 71 ps apart (the
+# east column against the west strip), which no estimate before it sees.
+# Each margin covers trial-21's largest loss with about a fifth to spare.
+# Few endpoints are near them: in trial-21, 18 placed endpoints were under
+# 165 ps, 4 after the tree and 3 at global route under 100 ps.
+set setup_margin {place 175 cts 155 groute 100 route 10}
+# The tree's input alignment (clock.tcl) stops before the worst setup slack
+# of the paths into the partitions at SS falls under this floor. Those paths
+# run from the receive and request pins through the south strip's port
+# buffers, and setup repair can gain little on them, so the floor stays at
+# 110 ps, the tree's margin when trial-21 was aligned (+125.4 ps after four
+# buffers a tap), rather than following the tree's margin above.
+set alignment_setup_floor 110
 set hold_margin 6
 # The ECO's cell edits (slew sizing and hold buffers) are routed with
 # every signal net routed again on its global route: routing only the
