@@ -138,7 +138,7 @@ Each level's clock tree is built after placement, on M4 to M6 in the partition a
 
 At the top, the clock runs from the west pin along a spine of BUFx12f repeaters in the north channel, about 60 um apart, and the last repeater turns down the channel east of port 3 to the top of the east column. Every root wire lies over rows, and none crosses the keep-out. The top's flops hang on taps fed from the nearest spine repeater: one above each partition for the north channel's registers, and in the east column one for the free flops and one for the clock gates. The tree builder makes a subtree under each tap and under each clock gate, the log's read gate among them. The SRAM clock pins are detached while the tree is built and then join their gates' outputs, so each SRAM is clocked ahead of the flops that drive its inputs. The partition pins are detached too, and then hang on an H from the spine's middle: one buffer between each pair of partitions, so each pin is 45 um from its driver.
 
-The partition's flops are clocked at its pin plus its own mean clock arrival, which the partition's views carry for each corner from the partition's parasitics. The views' clock-tree paths understate it: 235 to 296 ps at SS where the flops arrive at 300 to 350 ps. BUFx4 delay buffers then go in ahead of the partition trunk, each tap and each clock gate, one at a time, until every group of flops is within 13 ps of the latest large group at SS. The partition's tree is built from the same buffers, so both sides scale alike from SS to FF. The balance is done once on the placement's estimate and again on a global route of the legal tree, because gated flops came up to 150 ps later on the global routes. The top's registers are then moved later together. The receive and request inputs drive the partitions with no register at the top, and their budgets count from the mean arrival at the top's registers, so every tap of those registers takes one more delay buffer at a time until the inputs' worst hold slack at FF reaches the global route's 16 ps hold margin, or until one more buffer would take the paths into the partitions under the tree's 110 ps setup margin at SS. Balanced at SS alone, those inputs were up to 51.9 ps short of hold at FF, hold repair put about four BUFx2 on each failing input in the south strip, and the strip's global route did not end (trial-20). The paths from the partitions to the top's registers lose as much hold, and their hold buffers stand in the north channel.
+The partition's flops are clocked at its pin plus its own mean clock arrival, which the partition's views carry for each corner from the partition's parasitics. The views' clock-tree paths understate it: 235 to 296 ps at SS where the flops arrive at 300 to 350 ps. BUFx4 delay buffers then go in ahead of the partition trunk, each tap and each clock gate, one at a time, until every group of flops is within 13 ps of the latest large group at SS. The partition's tree is built from the same buffers, so both sides scale alike from SS to FF. The balance is done once on the placement's estimate and again on a global route of the legal tree, because gated flops came up to 150 ps later on the global routes. The top's registers are then moved later together. The receive and request inputs drive the partitions with no register at the top, and their budgets count from the mean arrival at the top's registers, so every tap of those registers takes one more delay buffer at a time until the inputs' worst hold slack at FF reaches the global route's 16 ps hold margin, or until one more buffer would take the paths into the partitions under a setup floor of 110 ps at SS, which the alignment keeps apart from the tree's setup margin because setup repair gains little on those port-to-partition paths. Balanced at SS alone, those inputs were up to 51.9 ps short of hold at FF, hold repair put about four BUFx2 on each failing input in the south strip, and the strip's global route did not end (trial-20). The paths from the partitions to the top's registers lose as much hold, and their hold buffers stand in the north channel.
 
 The core reset from its synchronizer also clears the two flip-flops of the register bridge's acknowledge synchronizer (``tlc_sync_clear``) at once, and every other flip-flop of the design is reset synchronously. The synchronous resets come from a per-domain reset synchronizer, because no ASAP7 scan flop has an asynchronous reset. Each synchronizer asserts asynchronously and releases on the second edge. The core reset then passes through a register at the top and a register per partition in the north channel, and the partition registers it once more at its edge. Every clock gate's enable includes the synchronous reset, so gated registers take their reset values. The synchronizer flops are the only non-scan flops. With ``scan_mode`` = 1 the synchronizers are bypassed.
 
@@ -378,7 +378,7 @@ Per-block files. ``flow/blocks/BLOCK/`` holds ``setup.tcl`` (outline, grid, laye
      - the same, and M7 15%
    * - setup margin (ps): place, tree, global route, route
      - 110, 75, 60, 10
-     - 100, 110, 65, 10
+     - 175, 155, 100, 10
    * - hold margin (ps): tree, global route
      - 10, 10
      - 4, 16

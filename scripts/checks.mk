@@ -92,6 +92,7 @@ placed-netlists:
 	  $(CHECK_OPENROAD) -log $(FLAT_PLACED)/privet_tlc.log scripts/placed_netlist.tcl > /dev/null
 
 FLAT_PLACED_INPUTS = TOP_NETLIST=$(FLAT_PLACED)/privet_tlc/privet_tlc.v TOP_SPEF=$(FLAT_PLACED)/privet_tlc/privet_tlc.spef \
+  TOP_SDC=$(FLAT_PLACED)/privet_tlc/privet_tlc.sdc \
   PARTITION_SPEF=$(FLAT_PLACED)/tlc_port/tlc_port.spef PARASITICS=estimated
 flat-timing-placed: placed-netlists
 	status=0; \
@@ -102,8 +103,10 @@ flat-timing-placed: placed-netlists
 	done; \
 	exit $$status
 
-# The check must fail when the partition's netlist does not link.
+# The check must fail when the partition's netlist does not link, and when
+# the port budgets name a reference register that the netlist does not hold.
 RENAMED = $(CHECKS_DIR)/flat_timing_renamed_partition
+UNKNOWN_REFERENCE = $(CHECKS_DIR)/flat_timing_unknown_reference
 flat-timing-bad: placed-netlists
 	mkdir -p $(RENAMED)
 	tclsh tests/cases/flat_timing_renamed_partition/generate.tcl $(FLAT_PLACED)/tlc_port/tlc_port.v $(RENAMED)/tlc_port.v
@@ -111,6 +114,15 @@ flat-timing-bad: placed-netlists
 	    $(CHECK_STA) scripts/flat_timing.tcl > $(RENAMED)/check.log 2>&1; then \
 	  echo "flat_timing passed an unlinked partition"; exit 1; fi
 	grep '^FAIL  flat timing: u_port0 has no cells' $(RENAMED)/check.log || { tail $(RENAMED)/check.log; exit 1; }
+	mkdir -p $(UNKNOWN_REFERENCE)
+	tclsh tests/cases/flat_timing_unknown_reference/generate.tcl $(FLAT_PLACED)/privet_tlc/privet_tlc.sdc \
+	  $(UNKNOWN_REFERENCE)/privet_tlc.sdc
+	if $(FLAT_PLACED_INPUTS) TOP_SDC=$(UNKNOWN_REFERENCE)/privet_tlc.sdc \
+	    PARTITION_NETLIST=$(FLAT_PLACED)/tlc_port/tlc_port.v CORNER_ROLE=slow OUT_DIR=$(UNKNOWN_REFERENCE) \
+	    $(CHECK_STA) scripts/flat_timing.tcl > $(UNKNOWN_REFERENCE)/check.log 2>&1; then \
+	  echo "flat_timing passed port budgets whose reference register is not in the netlist"; exit 1; fi
+	grep '^FAIL  flat timing: reference register pin no_such_register/CLK is not in the flat netlist' \
+	  $(UNKNOWN_REFERENCE)/check.log || { tail $(UNKNOWN_REFERENCE)/check.log; exit 1; }
 
 # Static IR drop of the placed top, before routing. Each partition counts at
 # its own sign-off run's power, and the top is fed at the bump points alone.

@@ -8,6 +8,8 @@ set top_netlist [setting TOP_NETLIST build/privet_tlc/6_final.v]
 set top_spef [setting TOP_SPEF build/privet_tlc/6_final.spef]
 set partition_netlist [setting PARTITION_NETLIST build/tlc_port/6_final.v]
 set partition_spef [setting PARTITION_SPEF build/tlc_port/6_final.spef]
+set top_sdc [setting TOP_SDC build/privet_tlc/6_final.sdc]
+set derate_sdc [setting DERATE_SDC constraints/privet_tlc.ports.sdc]
 set parasitics [setting PARASITICS extracted]
 set out_dir [setting OUT_DIR build/checks/flat_timing]
 set partitions {u_port0 u_port1 u_port2 u_port3}
@@ -20,7 +22,7 @@ switch $role {
 if {$parasitics ni {extracted estimated}} {
   error "PARASITICS is extracted or estimated, not $parasitics"
 }
-foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef] {
+foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef $top_sdc $derate_sdc] {
   if {![file readable $file]} {
     puts "FAIL  flat timing: no $file"
     exit 1
@@ -58,11 +60,48 @@ foreach instance $partitions {
   read_spef -path $instance $partition_spef
 }
 
-# sta has no database, so the mean clock arrival that the constraints take
-# counts SRAM clock pins too, which the sign-off sessions leave out.
-set ::clock_tree_built 1
-read_sdc constraints/privet_tlc.func.sdc
+# The constraints are those that the top's final stage wrote from its
+# database (write_sdc), with every port budget's reference register spelled
+# out: the register nearest the mean clock arrival over the top's own
+# registers, as sign-off and the hand-off SDC count the budgets. Read here
+# from constraints/privet_tlc.func.sdc, the mean would take the partitions'
+# flops as well, which the flat netlist holds and the sign-off session's
+# views do not, and in trial-21 its register was clocked 27.3 ps earlier at
+# FF. write_sdc leaves out the derates, so each set_timing_derate line of
+# the top's constraints is applied after it. Each reference register that
+# the budgets name must be in the flat netlist.
+set channel [open $top_sdc r]
+set text [read $channel]
+close $channel
+set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+if {$references eq {}} {
+  puts "FAIL  flat timing: no port budget in $top_sdc names a reference register"
+  exit 1
+}
+foreach reference $references {
+  regexp {\{([^\}]+)\}} $reference -> name
+  if {[llength [get_pins -quiet $name]] != 1} {
+    puts "FAIL  flat timing: reference register pin $name is not in the flat netlist"
+    exit 1
+  }
+  puts "port budgets count from $name"
+}
 
+set ::clock_tree_built 1
+read_sdc $top_sdc
+set derates 0
+set channel [open $derate_sdc r]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*set_timing_derate\s} $line]} {
+    eval $line
+    incr derates
+  }
+}
+close $channel
+if {$derates == 0} {
+  puts "FAIL  flat timing: no set_timing_derate line in $derate_sdc"
+  exit 1
+}
 # The top's constraints derate only its own SRAMs. The partition's SRAM
 # views are typical only as well, and take the partition's 10%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
