@@ -3,7 +3,7 @@ Privet-TLC integration notes
 
 Privet-TLC checks completions and transaction ordering for four PCIe Gen5 x16 root ports. It is delivered as one hard block, ``privet_tlc``, of 423.52 x 262.83 um (1.61:1, long side south, 111,315 um2) on the ASAP7 kit. The partition ``tlc_port`` is placed four times along the south edge as ``u_port0`` to ``u_port3``, west to east. The header log stands in an east column below the monitor's keep-out, and the register bridge in a strip along the west edge. The core clock runs at 1.0 GHz at SS (0.63 V, 100 C) and the register clock at 100 MHz. The server processor has eight x16 root ports and places the block twice.
 
-Release 1.0, commit 505ce94 (tag ``v1.0``), is signed off at both levels, and the views below are its views. Later commits mend two faults that release 1.0 carries: a completion-timeout record for a read that its last completion ended in the same cycle as the timeout scan's decision, and a register access acknowledged from before a core reset that fell while it was pending. They also keep the kit's delay cells out of hold repair, and move the top's registers later in its clock tree so that the receive and request pins meet hold without the kit's delay cells. Both levels of main pass the sign-off command (trial-21, ``runs/trial-21.rst``), but two of the project's own checks fail at its top (stage margins, and flat timing's hold at FF on paths from the input pins), so main is not released and no views of it exist. Its release run, trial-18 (``runs/trial-18.rst``), is one ``make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"`` on a clean checkout of 505ce94 with an empty build folder, followed on the same build by ``signoff run --release`` on each level and by ``make handoff``. Both levels passed both runs. Each figure below names its run, and figures from trial-7 and earlier belong to the first outline of 433.296 x 255.0 um. Behaviour at the ports and registers is given in the interface document (Privet-TLC interfaces).
+Release 1.1, commit b2d430a (tag ``v1.1``), is signed off at both levels, and the views below are its views. Since release 1.0 (505ce94, tag ``v1.0``) it mends two faults: a completion-timeout record for a read that its last completion ended in the same cycle as the timeout scan's decision, and a register access acknowledged from before a core reset that fell while it was pending. It also keeps the kit's delay cells out of hold repair, and moves the top's registers later in its clock tree so that the receive and request pins meet hold without the kit's delay cells. Its run, trial-22 (``runs/trial-22.rst``), is ``make -j3 signoff THREADS=12 SIGNOFF_FLAGS="--record -j 12"`` in a copy of trial-21's build folder, on clean checkouts of three commits in turn, the last 1f52660. The partition's stages are trial-20's, whose stamps held. Both levels signed off with every project check passing, and ``signoff run --release`` on each level and ``make handoff`` then ran on that build from a clean checkout of b2d430a, which adds the run's record. Each figure below names its run, and figures from trial-7 and earlier belong to the first outline of 433.296 x 255.0 um. Behaviour at the ports and registers is given in the interface document (Privet-TLC interfaces).
 
 Views
 -----
@@ -30,7 +30,7 @@ Views
    * - ``manifest.txt``
      - the commit, the make command, the database's sha256, the partition views read, and each file's sha256
 
-The manifest names the commit and whether the working tree was clean. A view whose sha256 differs from its manifest line is not the one that was signed off. The release views were written by ``make handoff THREADS=3`` on trial-18's build, with a clean tree at 505ce94. Their manifests give these database hashes:
+The manifest names the commit and whether the working tree was clean. A view whose sha256 differs from its manifest line is not the one that was signed off. The release views were written by ``make handoff THREADS=3`` on trial-22's build, with a clean tree at b2d430a. Their manifests give these database hashes:
 
 .. list-table::
    :header-rows: 1
@@ -39,11 +39,11 @@ The manifest names the commit and whether the working tree was clean. A view who
      - ``6_final.odb`` sha256
      - ``BLOCK.gds`` sha256
    * - ``tlc_port``
-     - ``719aa559...d377a1``
-     - ``51b46e3d...2b03e4``
+     - ``c93c8a7f...85f92b``
+     - ``274c5164...3125f5``
    * - ``privet_tlc``
-     - ``22a51959...276e26``
-     - ``aec1398c...f4fa5e``
+     - ``61ee671f...76ffc0``
+     - ``25658462...3c472b``
 
 A GDS written again has another hash even from the same layout (trial-17's and trial-18's partition GDS differ, while their netlists and SPEF agree but for the SPEF's date line), so the hash names the delivered file, not the layout.
 
@@ -52,7 +52,7 @@ Clocks
 
 ``clk`` (1.000 ns in the ``func`` mode) enters on the west edge level with the north channel. A spine of BUFx12f repeaters carries it along the north channel to the four partitions and down the channel east of port 3 to the east column. ``csr_clk`` (10.000 ns) enters lower on the same edge and clocks the register side of the bridge and scan chain 8. The ``shift`` mode times both clocks at 10.000 ns. The constraints take 30 ps of setup and 8 ps of hold uncertainty on each clock, and jitter or skew that the chip adds beyond that is not covered.
 
-Each port budget counts from the mean arrival of the port's clock at the registers of the block, at each corner, and not from the clock pin. A chip register that launches into the block or captures from it is taken to be clocked at that mean arrival, and any difference comes out of the budget. On the routed top of trial-18 the mean arrival at its ``clk`` registers is 0.620 ns after the pin at SS, 0.474 ns at TT and 0.390 ns at FF, and at its ``csr_clk`` registers 0.147, 0.111 and 0.090 ns. On main's routed top (trial-21), whose tree moves its registers later, the ``clk`` figures are 0.723, 0.552 and 0.452 ns, and the ``csr_clk`` figures 0.148, 0.111 and 0.091 ns. Sign-off records these for each clock and corner. ``make views`` writes the mean arrival for each corner beside the Liberty views.
+Each port budget counts from the mean arrival of the port's clock at the registers of the block, at each corner, and not from the clock pin. A chip register that launches into the block or captures from it is taken to be clocked at that mean arrival, and any difference comes out of the budget. On the routed top of trial-22 the mean arrival at its ``clk`` registers is 0.775 ns after the pin at SS, 0.589 ns at TT and 0.481 ns at FF, and at its ``csr_clk`` registers 0.148, 0.111 and 0.091 ns. Release 1.0's top (trial-18), whose tree did not move its registers later, had 0.620, 0.474 and 0.390 ns for ``clk``. Sign-off records these for each clock and corner. ``make views`` writes the mean arrival for each corner beside the Liberty views.
 
 ``csr_clk`` has no frequency or phase relation to ``clk``. The only signals that cross between the clocks are the bridge's request and acknowledge levels, each through a two-flop synchronizer, and the held address, write data and read data that they qualify. Each path between the clocks is bounded by one core period without clock latency and has no hold check. The chip need not relate or balance the two clocks. A register access takes about five ``csr_clk`` cycles.
 
@@ -239,12 +239,12 @@ The static IR-drop limit of 3% per rail is shared as 1.0% in the partition and 2
      - 1.0% (6.3 mV)
      - 0.48% (3.04 mV)
      - 0.55% (3.45 mV)
-     - trial-18
+     - trial-22
    * - top with the four partitions' currents, routed
      - 2.0% (12.6 mV)
-     - 1.04% (6.54 mV)
-     - 1.04% (6.53 mV)
-     - trial-18
+     - 1.07% (6.74 mV)
+     - 1.07% (6.73 mV)
+     - trial-22
    * - top, first grid, routed
      - 2.0%
      - 3.32%
@@ -259,11 +259,11 @@ The static IR-drop limit of 3% per rail is shared as 1.0% in the partition and 2
      - value
      - run
    * - one partition
-     - 45.05 mW, 71.5 mA a rail at 0.63 V
-     - trial-18
+     - 46.48 mW, 73.8 mA a rail at 0.63 V
+     - trial-22
    * - whole block, the four partitions included
-     - 193.8 mW
-     - trial-18
+     - 199.3 mW
+     - trial-22
 
 These figures are estimates, because the SRAM views are typical only. Sign-off counts each macro at its Liberty power plus 1.5 mW for each of the 16 ``fakeregfile_128x64`` and 3 mW for each of the two ``fakeram_256x128``. The regfile view alone gives about 5.5 mW at full clock activity, so the macro current is overstated. The sustained workload drives two TLP starts on each beat of each port.
 
@@ -280,11 +280,11 @@ Scan and test mode
    * - 0 to 7
      - ``clk``
      - ``scan_in[k]``, chain k of ``u_port0`` to ``u_port3``, the top's ``clk`` flops, ``scan_out[k]``
-     - 7,515 to 7,520: 1,726 or 1,727 in each partition and 611 or 612 of the top's flops (trial-18)
+     - 7,515 to 7,520: 1,726 or 1,727 in each partition and 611 or 612 of the top's flops (trial-22)
    * - 8
      - ``csr_clk``
      - the ``csr_clk`` flops alone
-     - 70 (trial-18)
+     - 70 (trial-22)
 
 The chip must hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. With ``scan_en`` at 1, each scan flop takes its scan input and each clock gate is enabled through its test enable. With ``scan_mode`` at 1 the reset synchronizers are bypassed and the reset pins act directly on the reset registers. The tester must hold both reset pins steady while it shifts. The shift mode times both clocks at 10 ns and the reset pins at half that period. The flops are SDFH scan flops, whose only output is inverted, and a chain therefore inverts at each flop that it passes. The synchronizer flops are the only flops outside the chains.
 
@@ -329,11 +329,11 @@ The keep-out turns with the copy, and a mirrored copy needs the monitor in its n
 What was not checked
 --------------------
 
-* Sign-off's ``drc`` ran on the windows it draws (233 of the top's 1,161 and 42 of the partition's 207 in trial-18), and its ``lvs`` traced metal and vias to the cells' pins, because the kit has no LVS deck.
+* Sign-off's ``drc`` ran on the windows it draws (233 of the top's 1,161 and 42 of the partition's 207 in trial-22), and its ``lvs`` traced metal and vias to the cells' pins, because the kit has no LVS deck.
 * No run covers a mirrored copy, and sign-off has fed the top only at the R0 bump points.
-* The partitions' configuration inputs (``cfg_tick_div``, ``cfg_timeout``) are long nets from the registers across the die, and their slew at the partitions' pins reached up to 704.7 ps at SS on trial-17's routed top before its ECO, and were not measured on trial-18. The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges those pins. Flat timing, which times both levels' netlists and parasitics together, covers the paths behind them. The inputs are static in operation, written only through the register port.
+* The partitions' configuration inputs (``cfg_tick_div``, ``cfg_timeout``) are long nets from the registers across the die, and their slew at the partitions' pins reached up to 801.5 ps at SS (``u_port0/cfg_tick_div[10]``) in trial-22, in the last slew round of the ECO on the routed top before its reroute; the final layout's figure was not measured. The views carry no slew limit on their inputs, so neither the flow's repair nor sign-off judges those pins. Flat timing, which times both levels' netlists and parasitics together, covers the paths behind them. The inputs are static in operation, written only through the register port.
 * Power and IR-drop figures rest on typical-only SRAM views.
 * The drop in the chip's bumps, package and grid has no share and has not been modelled.
-* Only scan shift has been simulated (every chain of both levels, routed, in trial-18). The repository holds no test patterns and no fault-coverage figure.
+* Only scan shift has been simulated (every chain of both levels, routed, in trial-22). The repository holds no test patterns and no fault-coverage figure.
 * The shortest assertion of either reset is not stated.
 * The SRAMs are the kit's stand-ins, with a typical view only and no layout; paths through them are estimates.

@@ -348,7 +348,7 @@ Stages. Each stage is one script in ``flow/stages`` that reads the database of t
      - extracts the routed layout in a session of its own, which writes only the SPEF; then, on that SPEF, swaps the cells of failing setup paths for their SLVT twins with the same footprint (a swap that worsens hold is taken back), sizes up the driver of each pin within 10 ps of the slew limit at SS, gives each load that lies more than 100 um from its driver along the way the router can take (through the north channel or the south strip between two partitions' sides), and whose slew is still over 75% of the limit, a buffer halfway along that way (``eco_split_um``, ``eco_split_margin_ps``), since routing every signal net again moved such a slew by up to 144 ps in trial-17, adds hold buffers, legalizes only the new and resized cells, each with two free sites either side, with every other cell locked, and routes again the nets on them and the signal nets of the cells beside them (``eco_reroute edited``, the default) or every signal net on its global route, the clock nets keeping their wires (``eco_reroute signal``). A block's setup can turn the cell edits off (``eco_cell_edits 0``). The top routes every signal net again: routing the edited cells' nets alone stopped three times on one log flop's scan input with no access point (DRT-1231, trial-14b and trial-15). The partition's final stage takes it; ``FINAL_FROM=5_route`` takes the detailed route instead, at both levels
    * - ``5_eco_vt``
      - ``eco_vt.tcl``
-     - at the top, whose final stage takes it: extracts the ECO's layout in a session of its own and swaps the driver of each pin within 10 ps of the slew limit at SS for its SLVT twin, which keeps its footprint, pins and wires, so nothing is routed again; a swap that takes the worst hold slack under zero or makes the total hold miss worse is taken back. The top's ECO routes every signal net again, and in trial-21 the new wires left one pin, a single load 202 um from its BUFx16f driver, at 321.3 ps against 320
+     - at the top, whose final stage takes it: extracts the ECO's layout in a session of its own and swaps the driver of each pin within 10 ps of the slew limit at SS for its SLVT twin, which keeps its footprint, pins and wires, so nothing is routed again; then swaps the cells on the paths under the route stage's 10 ps setup margin at SS, as the ECO's first step does, until the worst setup slack reaches that margin or a round swaps nothing; a swap that takes the worst hold slack under zero or makes the total hold miss worse is taken back. The top's ECO routes every signal net again, and the new wires can undo what its repair saw: in trial-21 they left one pin, a single load 202 um from its BUFx16f driver, at 321.3 ps against 320, and in trial-22 they took ``u_bridge.acknowledge`` from +5.5 to -7.5 ps, which 14 swaps took to +55.2 ps
    * - ``6_final``
      - ``final.tcl``
      - fillers and decaps, supply connections, DEF, netlist without taps and fillers, SDC, SPEF, GDS by KLayout
@@ -391,9 +391,9 @@ Per-block files. ``flow/blocks/BLOCK/`` holds ``setup.tcl`` (outline, grid, laye
 
 How ``make`` rebuilds. Each stage has a stamp file, ``build/BLOCK/STAGE.hash``, which holds a hash of the content of its inputs (the netlist, the constraints, the flow library, the setup script's run-time file ``build/tech/tech.tcl``, the stage's script and the block's files, and for the top its partitions' views) and of its settings. The stamp is rewritten only when that hash changes, so a stage is redone when the content of an input changes, not its date, and every stage after it follows. ``make synth``, ``floorplan``, ``pdn``, ``place``, ``cts``, ``groute``, ``route`` and ``final`` each build up to that stage; ``make abstract`` the partition's views; ``make signoff`` the partition to GDS, then, side by side, the top to GDS on the routed partition's views and the partition's checks and sign-off run, and after the top's final stage its checks and its sign-off run, which also waits for the partition's. A stage's thread count is fixed by ``THREADS``. In trial-13 the floorplan, grid and placement came out byte for byte the same across runs and thread counts, and two runs of the partition's tree stage on the same inputs did not. The other files in ``build/tech`` are written by the setup script from the kit, so a change in the kit's files or in ``flow/tech/rc_model.tcl`` alone takes ``make clean-tech``.
 
-Correlation and margins. The tables below come from trial-18, the release run, a clean ``make signoff`` of 505ce94 on which both levels signed off (``runs/trial-18.rst``). Its partition repeats trial-17's byte for byte. ``make rc-correlation`` compares the placement and global-route estimate of wire capacitance (the setup script's RC) with the extraction of the routed partition:
+Correlation and margins. The tables below come from trial-22 (``runs/trial-22.rst``), the run of release 1.1, on which both levels signed off with every project check passing. Its partition is trial-20's layout, whose stages trial-22 kept. ``make rc-correlation`` compares the placement and global-route estimate of wire capacitance (the setup script's RC) with the extraction of the routed partition:
 
-.. list-table:: pre-route against extracted wire capacitance, ``tlc_port``, trial-18
+.. list-table:: pre-route against extracted wire capacitance, ``tlc_port``, trial-22
    :header-rows: 1
 
    * - layer
@@ -403,45 +403,45 @@ Correlation and margins. The tables below come from trial-18, the release run, a
      - error
      - limit
    * - M2
-     - 89,847.9
-     - 16,514.5
-     - 15,582.1
-     - +6.0%
+     - 90,559.4
+     - 16,645.3
+     - 15,638.3
+     - +6.4%
      - 10%
    * - M3
-     - 225,116.0
-     - 39,658.5
-     - 38,295.4
-     - +3.6%
+     - 228,853.7
+     - 40,316.9
+     - 38,814.9
+     - +3.9%
      - 10%
    * - M4
-     - 122,002.4
-     - 22,744.4
-     - 23,193.2
-     - -1.9%
+     - 125,862.5
+     - 23,464.0
+     - 24,155.0
+     - -2.9%
      - 10%
    * - M5
-     - 116,246.5
-     - 20,305.8
-     - 21,320.3
-     - -4.8%
+     - 116,778.6
+     - 20,398.8
+     - 21,488.1
+     - -5.1%
      - 10%
    * - M6
-     - 10,628.5
-     - 1,755.2
-     - 1,814.0
-     - -3.2%
+     - 13,087.9
+     - 2,161.3
+     - 2,320.3
+     - -6.8%
      - 10%
    * - total
-     - 563,841.4
-     - 100,978.4
-     - 100,205.0
-     - +0.8%
+     - 575,142.1
+     - 102,986.3
+     - 102,416.5
+     - +0.6%
      - 5%
 
 ``make stage-margins`` takes each stage's worst 1% of endpoints by that stage's own estimate at SS and the slack they lose by the final extracted result:
 
-.. list-table:: stage setup margins against the losses of the worst 1%, trial-18
+.. list-table:: stage setup margins against the losses of the worst 1%, trial-22
    :header-rows: 1
 
    * - level
@@ -453,53 +453,53 @@ Correlation and margins. The tables below come from trial-18, the release run, a
    * - ``tlc_port``
      - placement
      - 110
-     - 43.2
-     - 94.8
+     - 55.4
+     - 103.5
      - yes
    * - ``tlc_port``
      - clock tree
      - 75
-     - 7.3
-     - 61.8
+     - 12.4
+     - 43.5
      - yes
    * - ``tlc_port``
      - global route
      - 60
-     - -5.5
-     - 40.3
+     - -7.1
+     - 35.5
      - yes
    * - ``tlc_port``
-     - detailed route
+     - ECO
      - 10
      - 0.0
      - 0.0
      - yes
    * - ``privet_tlc``
      - placement
-     - 100
-     - -73.2
-     - 45.3
+     - 175
+     - -27.3
+     - -0.6
      - yes
    * - ``privet_tlc``
      - clock tree
-     - 110
-     - 36.2
-     - 108.5
+     - 155
+     - 50.6
+     - 84.8
      - yes
    * - ``privet_tlc``
      - global route
-     - 65
-     - -2.8
-     - 52.1
+     - 100
+     - -5.1
+     - 56.3
      - yes
    * - ``privet_tlc``
      - ECO
      - 10
-     - 0.0
+     - -1.4
      - 0.0
      - yes
 
-On main's top, whose tree moves its registers later (trial-21, ``runs/trial-21.rst``), the margins are not covered: the worst 1% lose up to 146.3 ps after placement, 129.2 ps after the tree and 82.2 ps after global route, all on the log's overflow and count flops behind ``log_reset``.
+The top's margins were raised after trial-21, whose worst 1% lost up to 146.3 ps after placement, 129.2 ps after the tree and 82.2 ps after global route, on the log's overflow and count flops behind ``log_reset``. Most of that loss is wire: the reset's fan-out runs from the north channel down the channel east of port 3 to the east column, with one 121 um vertical run on M3, whose resistance is about a third above the estimate's. On trial-22 the paths with the least setup after the ECO, among them those flops and the bridge's handshake flops, had some of their cells swapped to SLVT by the final Vt-only pass (14 cells), so the final result counts those swaps. Without them the bridge's ``u_bridge.busy`` and ``u_bridge.acknowledge`` would have lost 174.2 and 173.5 ps from the tree, over its 155 ps margin (the first final stage of trial-22, before the pass swapped for setup).
 
 Protocol models
 ---------------

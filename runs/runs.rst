@@ -859,6 +859,36 @@ Each row is one run of the flow on the commit named. Slack is the worst setup sl
      - none
      - 0
      - 86,546 (78%, partitions included)
+   * - trial-22
+     - ``tlc_port``
+     - d9822d4, b9a0291, 1f52660
+     - trial-20's stages kept, signed off again
+     - +46.2
+     - 0.00
+     - +7.9
+     - none
+     - 0
+     - 10,846.0 um2 of cells
+   * - trial-22
+     - ``privet_tlc``
+     - d9822d4 (to the tree), b9a0291
+     - ECO and Vt-only pass for slew; setup missed at u_bridge.acknowledge
+     - -7.5
+     - -0.01
+     - +5.8
+     - none
+     - 0
+     - 86,661 (78%, partitions included)
+   * - trial-22
+     - ``privet_tlc``
+     - 1f52660 (Vt-only pass with setup swaps)
+     - Vt-only pass (1 driver for slew, 14 cells for setup to SLVT), signed off, every project check passing
+     - +55.2
+     - 0.00
+     - +5.8
+     - none
+     - 0
+     - 86,661 (78%, partitions included)
 
 Records
 -------
@@ -904,3 +934,5 @@ Records
 ``trial-20.rst`` covers ``make -j3 signoff`` from a clean checkout of 1c8f980, started again in the same build folder on a6a8476: the partition's detailed route missed hold by 1.0 ps at FF where trial-19's had met it, its final stage now takes the ECO stage, and it signed off (``SIGNOFF PASS tlc_port: 28 passed``) with every project check passing; the top's global-route stage, with 10,798 hold buffers from the tree, had not finished when the session ended.
 
 ``trial-21.rst`` covers ``make -j3 signoff`` on a clean checkout of 9c311e0 in trial-20's build folder, started again on 0b1a95e: the top's tree moves its registers later until the receive and request inputs meet hold at FF, so that the south strip holds 10 hold buffers in the end where trial-20's tree alone put 8,431; the top routed without the kit's delay cells, a Vt-only pass after its ECO for one slew pin, both levels passing the sign-off command, and the top's stage margins and flat timing's hold at FF missed.
+
+``trial-22.rst`` covers release 1.1: ``make -j3 signoff`` in a copy of trial-21's build folder on clean checkouts of d9822d4 (the top's stage margins raised from trial-21's losses), b9a0291 (flat timing on the constraints that the top's final stage writes) and 1f52660 (setup swaps in the top's Vt-only pass, after the ECO's reroute left -7.5 ps), on which both levels signed off (``SIGNOFF PASS tlc_port: 28 passed``, ``SIGNOFF PASS privet_tlc: 29 passed``) with every project check passing, and ``signoff run --release`` and ``make handoff`` on that build from a clean checkout of b2d430a.
