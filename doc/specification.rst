@@ -541,4 +541,6 @@ A completion to an untracked tag whose byte count is too small ends the mark ear
 
 Each counterexample is a testbench case. With the cycle-6 forward removed, tag T is read for 128 bytes and completed by 64 bytes in slot 0 of beat n and 64 bytes in slot 1 of beat n + 3. The write-back lands on the edge on which the second completion captures its read address, and without the forward the second completion reports a byte-count mismatch. With a discard applied to any kind, a discarded read completion takes the dropped count of a posted write outside the window, ``evt_incomplete`` falls early, and that write's delivery is flagged. Without the pre-flush rule, a posted write received before a flush and delivered in recovery takes the count of one dropped after the flush, with the same result.
 
+The partition testbench's ``flush`` run also holds the rule's reference to the first posted request. After a flush, it fills the window, drops one posted write of another TC, lets a later posted write enter the window and then delivers the dropped write, all in recovery. The dropped write is newer than the first posted request since the flush, so it takes the dropped-posted count and ``evt_incomplete`` falls. A reference that followed the latest posted request would leave the count at one and ``evt_incomplete`` high. The phase runs with a timeout of 32 ticks, whose recovery period of 128 cycles holds it for a window of up to 48 entries.
+
 The pipeline model treats cycles 0 and 1 as plain delays, presents one request a cycle and abstracts the timestamps and the tick prescaler, so a timeout is a free choice once the latency above has passed. Its runs use 2-unit requests and one upper-tag value. With two tags, legal traffic never overflows the allocation queue, so the untracked path is checked only by the message model. Flush, recovery and reset are only in the message model, and data faults (byte count, lower address, attributes) are checked only at the message level. The fault run has no timeouts and no liveness check. The message model has one table entry, a window of 1, one completer ID and a reduced set of attribute combinations, no non-posted requests or I/O and configuration read completions, and no liveness check, because its liveness pass alone ran past five minutes. Both models assume that completions come after their allocation.

@@ -2404,6 +2404,52 @@ module tlc_port_tb;
         idle(40);
       end
       check_phase("flush");
+
+      // in recovery, a posted request dropped after the flush takes the dropped
+      // count when it is delivered, even after a later posted request has entered
+      // the window: requests are judged against the first posted request since the
+      // flush, not the last. The dropped request has a TC of its own, so that the
+      // entries still in the window do not block it. A timeout of 32 ticks gives a
+      // recovery period of 128 cycles, which holds the phase for a window of up to
+      // 48 entries.
+      configure(2, 3, 32);
+      reset_port(4);
+      idle(10);
+      begin
+        int fill[$];
+        int lost_seq;
+        int later_seq;
+        inputs.flush = 1;
+        tick();
+        idle(10);
+        for (int b = 0; b < PW_WINDOW / 2; b++) begin
+          fill.push_back(put_rx(0, 0, write_header(10, 6, 1, 0)));
+          fill.push_back(put_rx(1, 8, write_header(10, 6, 1, 0)));
+          tick();
+        end
+        lost_seq = put_rx(0, 0, write_header(11, 7, 1, 0));
+        tick();
+        idle(8);
+        put_dlv(0, fill[0], 0, 6, 0, 0, 10);
+        tick();
+        idle(6);
+        later_seq = put_rx(0, 0, write_header(11, 7, 1, 0));
+        tick();
+        idle(8);
+        if (model.recovery_at(now()) != 1)
+          fail($sformatf("bench: the dropped request's delivery at stamp %0d falls outside the recovery period", now()));
+        put_dlv(0, lost_seq, 0, 7, 0, 0, 11);
+        tick();
+        // evt_incomplete falls here and stays low, which the model judges over 16 cycles
+        idle(24);
+        while (model.recovery_at(now()) != 0)
+          idle(8);
+        for (int i = 1; i < PW_WINDOW; i++)
+          schedule(now() + (i - 1) / 2, fill[i], 0, 6, 0, 0, 10);
+        schedule(now() + PW_WINDOW / 2, later_seq, 0, 7, 0, 0, 11);
+        idle(PW_WINDOW / 2 + 24);
+      end
+      check_phase("flush after a later posted request");
     endtask
 
   endclass
